@@ -1,0 +1,13 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+SLOTS ?= 128
+THREADS ?= 8
+export BUILD SLOTS THREADS
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "targets: kit synth floorplan pdn place-global place bench model check-floorplan ci signoff"

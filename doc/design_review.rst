@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the
+plan. Each fault below was shown with a failing case, and the plan was fixed before the RTL was
+written. The last column names the test or run that covers the fix. Faults found later, while the
+specification and the protocol models were written, follow in the second table.
+
+.. list-table:: Faults in the plan
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Store 5 (region 1) and load L (region 2, position 15) on one word, L reads slot 5. Region 1
+       retires, slots 0 to 9 commit and the oldest held becomes 10. Store 12 then arrives on the
+       word. Ages taken from the oldest held make slot 5 look younger than store 12, so no
+       inversion is reported.
+     - high
+     - Age is measured backwards from the record's load position: a hit when ``pos - s`` is smaller
+       than ``pos - v``. The record keeps ``pos - v``.
+     - bench run ``test=inversion``; pipeline model
+   * - R2
+     - 128 stores to one line, all retired. Commit merges them all, no store to another line can
+       arrive, the line never goes out and the core waits for ever. A lone store is never written
+       either.
+     - high
+     - The open line goes out when the next store cannot merge in the following cycle.
+     - bench run ``test=commit``
+   * - R3
+     - 64 loads of one port in a region, load 10 replays and its reissue takes a second record, so
+       the 64th load finds none and the region can never retire.
+     - high
+     - A replay releases its record when the response is decided; records come from a free vector.
+     - bench run ``test=retire``
+   * - R4
+     - Store 20 and load L (position 21) in one region on one page offset, with a different page tag
+       or partial cover. L replays for ever, because store 20 commits only after the region retires.
+     - high
+     - Replays against a store of the load's own region get their own cause bit, and the core rolls
+       the region back.
+     - message model liveness; bench run ``test=forward``
+   * - R5
+     - Line A accepted in cycle 200 frees slot 5; a load captured in cycle 200 finds no slot and
+       reads the cache before the cache holds store 5.
+     - high
+     - Slots stay visible for LINE_HOLD cycles after acceptance, and the interface states the rule
+       between ``lw_*`` and the load ports.
+     - bench run ``test=commit``
+   * - R6
+     - Load L (region 1) reads slot 3; store 8 (region 1) is accepted in cycle 50 and retire in cycle
+       51 frees L's record, so the hit in cycle 51 reads a reused record or is lost.
+     - high
+     - Retire waits until no store of the region is in the store check and no load of the region is
+       in a load pipeline; rollback has its own handshake.
+     - bench run ``test=retire``; pipeline model
+   * - R7
+     - With the macro's own address latch counted as a further stage, the response is valid in cycle
+       5 and the inversion flag in cycle 5 (limit 4).
+     - high
+     - The select logic drives the macro addresses directly, so the macro is the cycle-2 register.
+     - bench figures ``load_latency_cycles`` and ``inversion_latency_cycles``; placed timing of the
+       cycle-2 paths
+   * - R8
+     - The recovery memory stores the load's bundle address, but the load request carries none.
+     - high
+     - A 28-bit bundle address on ``ld0_*`` and ``ld1_*``, written from the request register.
+     - bench run ``test=inversion``
+   * - R9
+     - About 7,300 buffer cells against 5,000 planned, about 54,000 placed cells at SLOTS = 128.
+     - medium
+     - The size table carries 7,500 buffers, and SLOTS is set from the first placed count.
+     - first placement run (runs/)
+   * - R10
+     - About 11,000 scan flops and comparators on XNOR2x2 give at least 7,000 um2 of cells, so the
+       first outline starts at 56% and not 48%.
+     - medium
+     - Starting utilization is defined on the floorplan netlist with scan flops in, and the outline
+       is recomputed at the first synthesis.
+     - floorplan check script (utilization figure)
+   * - R11
+     - Under one load per cycle, stores in cycles t and t+1 both hit port 0 records; the first read
+       displaces a write and the second leaves the next write nowhere to go.
+     - medium
+     - While a port's write buffer holds data its ready is low. See N1 for the buffer depth.
+     - bench run ``test=inversion``; pipeline model
+
+.. list-table:: Faults found while writing the specification
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Ready is registered. The buffer fills at the end of cycle t, ready drops in t+1, but the load
+       accepted in cycle t still writes its record in t+1. A read in t+1 then meets a full
+       single-entry buffer and a new write.
+     - medium
+     - The write buffer has two entries.
+     - bench run ``test=inversion``; pipeline model
+   * - N2
+     - A store half carries no region, so the own-region replay cause, the rollback of the store
+       check's stages and the retire check cannot tell a store's region.
+     - high
+     - The address half carries ``st_addr_region``; the slot keeps it.
+     - bench runs ``test=forward`` and ``test=rollback``
+   * - N3
+     - A load of the retiring region accepted in the cycle before retire allocates its record after
+       the retire has released the region's records, so the record outlives its region and is
+       released only when the region id is next retired.
+     - high
+     - Retire also waits until no load of the region was accepted in the last three cycles, and the
+       core sends no load or half of a region after offering its retire.
+     - bench run ``test=retire``; pipeline model
+   * - N4
+     - Retire ready computed combinationally from ``rg_retire_end`` is an input-to-output path of
+       about 190 ps after the port budgets.
+     - medium
+     - The check uses the end offered in the previous cycle, so ready is a register and rises no
+       earlier than the cycle after valid.
+     - bench run ``test=retire``

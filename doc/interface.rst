@@ -1,0 +1,530 @@
+Midships-STB interface specification
+====================================
+
+Midships-STB holds the stores of one VLIW core in sequence-number order, forwards their data to two
+load ports, records every load so that a late store address can find a load that ran too early, and
+commits stores in order as merged 64-byte line writes. This note states what is seen at every port
+and register. The reference model in model/ and the testbench in tb/ are written from it.
+
+Terms
+-----
+
+- A *cycle* is one period of core_clk. A transfer on a valid/ready port happens in a cycle in which
+  both are high at the rising edge that ends it. We number that cycle 0 of the transfer.
+- A *sequence number* (seq) has 8 bits: a slot index in bits [6:0] and a wrap bit in bit 7. SLOTS is
+  128, so the index counts modulo 128 and sequence arithmetic is modulo 256. For two sequence numbers
+  ``a`` and ``b``, ``a - b`` means ``(a - b) mod 256``.
+- A *word* is an aligned 8-byte word given by address bits [47:3]. Its *page offset* is bits [11:3]
+  and its *page tag* bits [47:12]. A byte mask selects bytes of the word (bit ``i`` is byte ``i``).
+- LINE_HOLD is 4 cycles.
+
+Ports
+-----
+
+All ports except ``s_axi_*`` are in the core_clk domain. Every valid/ready port follows the usual
+rule: once valid is high it stays high with a stable payload until the transfer, and ready may be
+low in any cycle unless a rule below says otherwise.
+
+.. list-table:: Clocks, resets and scan
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - core_clk
+     - in
+     - 1
+     - 800 MHz datapath clock
+   * - cfg_clk
+     - in
+     - 1
+     - 400 MHz register clock, rising edges on core_clk rising edges
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous core reset, active low
+   * - cfg_rst_n
+     - in
+     - 1
+     - asynchronous configuration reset, active low
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable, low in functional mode
+   * - scan_in
+     - in
+     - 8
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan chain outputs (low until scan is inserted)
+
+.. list-table:: Load port p (p = 0, 1), prefix ``ldp_``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ldp_valid / ldp_ready
+     - in / out
+     - 1
+     - load request handshake
+   * - ldp_addr
+     - in
+     - [47:3]
+     - word address
+   * - ldp_mask
+     - in
+     - 8
+     - bytes read, never zero
+   * - ldp_pos
+     - in
+     - 8
+     - load position: the sequence number of the first store younger than the load
+   * - ldp_region
+     - in
+     - 2
+     - region of the load
+   * - ldp_bundle
+     - in
+     - 28
+     - bundle address of the load, kept as its recovery data
+   * - ldp_resp_valid
+     - out
+     - 1
+     - response in this cycle (no ready)
+   * - ldp_resp_outcome
+     - out
+     - 2
+     - 0 cache, 1 forwarded, 2 replay
+   * - ldp_resp_cause
+     - out
+     - 3
+     - replay cause, zero unless replay (see Replay causes)
+   * - ldp_resp_data
+     - out
+     - 64
+     - forwarded data, bytes outside ``ldp_mask`` zero; zero unless forwarded
+
+.. list-table:: Store halves, prefixes ``st_addr_``, ``st_data_``, ``st_free_``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - st_addr_valid / st_addr_ready
+     - in / out
+     - 1
+     - store address half
+   * - st_addr_seq
+     - in
+     - 8
+     - the store's sequence number
+   * - st_addr_addr
+     - in
+     - [47:3]
+     - word address
+   * - st_addr_mask
+     - in
+     - 8
+     - bytes written, never zero
+   * - st_addr_region
+     - in
+     - 2
+     - region of the store
+   * - st_addr_bundle
+     - in
+     - 28
+     - bundle address of the store
+   * - st_data_valid / st_data_ready
+     - in / out
+     - 1
+     - store data half
+   * - st_data_seq
+     - in
+     - 8
+     - the store's sequence number
+   * - st_data_data
+     - in
+     - 64
+     - store data; bytes outside the address half's mask are ignored
+   * - st_free_seq
+     - out
+     - 8
+     - oldest sequence number still held, for the core's allocator
+
+.. list-table:: Region control, prefix ``rg_``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - rg_open_valid / rg_open_ready
+     - in / out
+     - 1
+     - open the next region of the ring
+   * - rg_open_seq
+     - in
+     - 8
+     - sequence number of the region's first store
+   * - rg_retire_valid / rg_retire_ready
+     - in / out
+     - 1
+     - retire the oldest open region
+   * - rg_retire_end
+     - in
+     - 8
+     - sequence number one past the region's last store
+   * - rg_rollback_valid / rg_rollback_ready
+     - in / out
+     - 1
+     - roll back a region and every younger one
+   * - rg_rollback_region
+     - in
+     - 2
+     - the region rolled back
+
+.. list-table:: Inversion report, prefix ``inv_`` (valid only)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - inv_valid
+     - out
+     - 1
+     - report in this cycle
+   * - inv_store_bundle
+     - out
+     - 28
+     - bundle address of the store
+   * - inv_load_bundle
+     - out
+     - 28
+     - recovery data of the load (its bundle address)
+   * - inv_region
+     - out
+     - 2
+     - region of the load
+   * - inv_port
+     - out
+     - 1
+     - load port of the load
+
+.. list-table:: Line write, prefix ``lw_``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - lw_valid / lw_ready
+     - out / in
+     - 1
+     - line write handshake
+   * - lw_addr
+     - out
+     - [47:6]
+     - line address
+   * - lw_data
+     - out
+     - 512
+     - line data, byte ``i`` in bits ``[8i+7:8i]``
+   * - lw_be
+     - out
+     - 64
+     - byte enables
+
+The AXI4-Lite slave (``s_axi_*``) has the five channels with 8-bit addresses and 32-bit data:
+``awvalid awready awaddr``, ``wvalid wready wdata wstrb``, ``bvalid bready bresp``,
+``arvalid arready araddr``, ``rvalid rready rdata rresp``. It has no protection signals.
+
+Regions
+-------
+
+The core divides its program into regions and keeps at most four open. Regions occupy a ring of four
+ids. The k-th region opened since the end of core reset gets id ``k mod 4``, counting from 0, and a
+rollback rewinds the count to the id rolled back (the next open reuses it).
+
+- **Open.** ``rg_open_ready`` is high outside reset while fewer than four regions are open. The
+  region's range starts at ``rg_open_seq``, which must equal the end of the previous region (0 for
+  the first region after reset, or the first number of the region rolled back).
+- **Retire.** Retire always names the oldest open region and gives its end. It is accepted only when
+  every sequence number in ``[first, end)`` has had both halves accepted, no store address of the
+  region was accepted in the last four cycles, and no load of the region was accepted on either port
+  in the last three cycles. ``rg_retire_ready`` is registered: it can rise no earlier than the cycle after valid
+  rises, and it is low in the cycle after a rollback is accepted. After retire the region's stores
+  are committable and its load records are released. The core must not send a load or a store half
+  of a region after it has offered the region's retire.
+- **Rollback.** ``rg_rollback_ready`` is high in every cycle outside reset. A rollback of region r
+  accepted in cycle k removes, at the end of cycle k, every store from r's first sequence number to
+  the newest, the records of r and every younger region, every load response and every inversion
+  report of those regions that would appear in cycle k+1 or later, and closes those regions. A half
+  for a removed sequence number accepted in cycle k is removed too. A rollback naming a region that
+  is not open has no effect. The core must not send a half of a removed store after cycle k.
+- **Retire, rollback and open in one cycle.** All are accepted. Retire acts first, then the
+  rollback, which must name a region that stays open after the retire, then the open, which takes
+  the next id after the rollback (the id rolled back) and must start at that region's first
+  sequence number.
+
+Stores
+------
+
+Each store's address half and data half arrive once each, in either order and in any cycles.
+``st_addr_ready`` and ``st_data_ready`` are high in every cycle outside reset. A half may be sent
+for sequence numbers ``s`` with ``s - st_free_seq < 128`` only, and only for a region that is open.
+
+A store is *held* from the acceptance of its first half until it is freed by commit (or removed by
+rollback). A held store with its address half accepted in cycle a or earlier is *visible* to a load
+accepted in cycle a or later. Its data is *present* for a load accepted in cycle d or later, where
+d is the cycle in which the data half was accepted.
+
+``st_free_seq`` in cycle k is the oldest held sequence number of cycle k-3 (one past the newest
+freed store). It starts at 0 after reset and only increases.
+
+Loads and forwarding
+--------------------
+
+A load accepted in cycle u gets exactly one response, in cycle u+4, unless a rollback of its region
+is accepted in cycles u to u+3. Responses of one port come in the order of their requests.
+
+The *match* of a load is the youngest store that is visible to it, whose sequence number s is older
+than the load (``pos - s`` in ``1..128``), whose word offset (address bits [11:3]) equals the load's
+and whose byte mask overlaps the load's. The page tag is not part of the match.
+
+.. list-table:: Outcome, in priority order
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - Cause
+   * - no match
+     - cache (0)
+     - 0
+   * - the match's mask does not cover every byte of the load's mask
+     - replay (2)
+     - partial cover (1)
+   * - the match's data is not present
+     - replay (2)
+     - data not present (0)
+   * - the match's page tag differs from the load's
+     - replay (2)
+     - page tag differs (2)
+   * - otherwise
+     - forwarded (1)
+     - 0
+
+Replay causes
+~~~~~~~~~~~~~
+
+``ldp_resp_cause[1:0]`` is the cause above, and ``ldp_resp_cause[2]`` is set when the match belongs
+to the load's own region. A replay for partial cover or a differing page tag against a store of an
+older region clears when that store commits. The same conflict against a store of the load's own
+region cannot clear, because that store commits only after the region retires, so the core must roll
+the region back. A replay for data not present clears when the data half arrives.
+
+Forwarded data
+~~~~~~~~~~~~~~
+
+``ldp_resp_data`` holds the match's data in the bytes of ``ldp_mask`` and zero elsewhere.
+
+Load ready
+~~~~~~~~~~
+
+Each port keeps 64 load records. ``ldp_ready`` is low in reset, while fewer than three of the port's
+records are free, and while the port's recovery write buffer holds data (see Records and recovery
+data). Otherwise it is high. Records are released when the response is a replay (at the end of
+cycle u+3), when the region retires and when the region is rolled back.
+
+Records and inversions
+----------------------
+
+A store's address half accepted in cycle t is checked against the records of both ports. A record
+belongs to a load accepted in cycle t-1 or earlier on that port whose record was not released by the
+end of cycle t+1, and whose region is open. The record *hits* when all of these hold:
+
+- the word offsets (address bits [11:3]) are equal and the byte masks overlap;
+- page tag bits [19:12] are equal (the record keeps only these bits);
+- the store is older than the load: ``pos - s`` is in ``1..128``;
+- the load read the cache or an older version: its outcome was cache, or its match v gives
+  ``pos - s < pos - v``, or the load was accepted in cycle t-1 (its match is then not yet known to
+  the check and counts as older).
+
+If any record hits, one inversion report is valid in cycle t+4. It names the hit whose load region is
+oldest in ring order, on port 0 when both ports hold a hit of that region. Between hits of one port
+and region, which one is reported is free. No report appears for a store or a load of a region whose
+rollback was accepted in cycles t to t+3. A hit on a load that was later replayed can still be
+reported, because its record lives until cycle u+3.
+
+Retire waits for the stores of the region to finish their check, so every report for a store comes
+before or in the cycle of the region's retire.
+
+Records and recovery data
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The load's bundle address goes to a single-port recovery memory of the port in cycle u+1. A store
+check reads that memory in cycle t+2. When both meet in one cycle the read wins and the write waits
+in a two-entry buffer that later reads bypass. While the buffer holds data, the port's ready is low,
+so no further write can arrive before it drains. We use two entries because ready is registered: the
+load accepted in the cycle in which the buffer fills still writes one cycle later.
+
+Commit and line writes
+----------------------
+
+Retired stores commit one per cycle in sequence order. Consecutive stores to one 64-byte line (equal
+address bits [47:6]) merge into one open line: each store's masked bytes land at byte
+``8 * addr[5:3] + i`` of the line, and a younger store's byte replaces an older one. The open line
+goes out on ``lw_*`` when the next store in order cannot join it in the following cycle, because it
+is not committable yet or belongs to another line. A line therefore never waits for a later store.
+When CTRL.MERGE is 0 every store goes out as a line of its own.
+
+- Line writes come out in sequence order and each carries a run of consecutive stores. Where the
+  run is cut between stores of one line is free.
+- Once a store is committable and every older store has gone out or is merged into the open line,
+  the store is in a line write that is valid within 8 cycles, as long as ``lw_ready`` is high.
+- A line write accepted in cycle a frees its stores at the end of cycle a + LINE_HOLD. They stay
+  visible to loads accepted up to cycle a + LINE_HOLD - 1.
+
+The cache must return a line write's data to every load that the core accepts in cycle
+a + LINE_HOLD or later. With that rule a load never misses a committed store: it sees the store
+either in the buffer or in the cache.
+
+Sequence numbers in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core may reuse a sequence number only once ``st_free_seq`` has passed it. The three-cycle lag
+covers a load that selected the freed slot and reads its memories up to two cycles later.
+
+Registers
+---------
+
+The slave answers one read and one write at a time. AW and W may arrive in either order or together.
+The write takes effect and ``bvalid`` rises in the cycle after both have been accepted; ``rvalid``
+rises in the cycle after AR is accepted. Every ready is low while cfg_rst_n or its synchronizer
+holds the configuration logic in reset.
+
+.. list-table:: Register map (byte addresses, 32-bit registers)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x53544201
+     - block identifier
+   * - 0x04
+     - CTRL
+     - RW
+     - 0x00000003
+     - bit 0 COUNT (event counters count), bit 1 MERGE (line merging), bit 8 CLEAR (write 1 to
+       clear every counter; reads 0)
+   * - 0x08
+     - STATUS
+     - RO
+     - 0x00000000
+     - bits [7:0] oldest held sequence number, bits [10:8] open regions, bit 16 line write waiting
+   * - 0x10
+     - LOADS
+     - RO
+     - 0
+     - loads accepted on both ports
+   * - 0x14
+     - FORWARDS
+     - RO
+     - 0
+     - responses with outcome forwarded
+   * - 0x18
+     - REPLAYS
+     - RO
+     - 0
+     - responses with outcome replay
+   * - 0x1C
+     - CACHE
+     - RO
+     - 0
+     - responses with outcome cache
+   * - 0x20
+     - STORES
+     - RO
+     - 0
+     - store address halves accepted
+   * - 0x24
+     - INVERSIONS
+     - RO
+     - 0
+     - inversion reports
+   * - 0x28
+     - LINES
+     - RO
+     - 0
+     - line writes accepted
+   * - 0x2C
+     - ROLLBACKS
+     - RO
+     - 0
+     - rollbacks accepted
+
+Counters are 32 bits and wrap. An event counts when CTRL.COUNT is 1 in the cycle of the event. A
+read returns OKAY and the register's value in the cfg_clk cycle of the read; a read of any other
+address returns SLVERR and zero. A write to CTRL returns OKAY and honours ``wstrb``; a write to any
+other address is ignored and returns SLVERR.
+
+Resets
+------
+
+Both resets assert asynchronously at the pins and pass a two-stage synchronizer in their own domain.
+The logic behind a reset leaves it on the second rising edge of its clock after the pin rises, and
+its ports may transfer from the next cycle on.
+
+- **Core reset alone** clears slots, records, regions, pipelines and counters and sets st_free_seq
+  to 0. It holds ``ldp_ready``, ``st_addr_ready``, ``st_data_ready`` and the ``rg_*`` readies low and
+  the response, inversion and line-write valids low. A line write that was valid is dropped. The
+  AXI slave stays up and reads STATUS and the counters as their reset values.
+- **Configuration reset alone** returns CTRL to its reset value and holds the AXI readies low.
+  ``bvalid`` and ``rvalid`` drop. Core traffic continues under the reset configuration.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - load and store address half on one word in one cycle
+     - the load sees the store; the store's check does not see the load
+   * - load in cycle u, store address half in cycle u+1
+     - the load misses the store and the store's check sees the load's record (counted as having
+       read an older version)
+   * - load and store data half for its match in one cycle
+     - the data is present for the load
+   * - both load ports on one slot in one cycle
+     - both read it; each port has its own copy of the data and tags
+   * - both load ports and one store on one record port
+     - records are per port; no conflict
+   * - store check read and load record write on one recovery memory
+     - the read wins; the write waits in the port's buffer and the port's ready drops
+   * - retire and rollback in one cycle
+     - retire first; the rollback must name a region that stays open
+   * - open and rollback in one cycle
+     - rollback first; the open reuses the id rolled back
+   * - retire and a store address of the region in flight
+     - retire waits until the store's check is done
+   * - rollback and a half for a removed store in one cycle
+     - the half is removed
+   * - line write accepted in cycle a and loads to that line
+     - loads accepted up to a + LINE_HOLD - 1 see the stores in the buffer; later ones get the cache
+   * - two stores to one byte in one line
+     - the younger store's byte is written
+   * - AXI write and read of one register in one cycle
+     - order free; the read returns the old or the new value

@@ -1,0 +1,181 @@
+Midships-STB implementation plan
+================================
+
+Midships-STB is the store buffer and speculative-load checker of one VLIW core. It holds store
+versions in sequence-number order, forwards store data to two load ports, records every load so that
+a late store address can find a load that ran too early, and commits stores in order as merged
+64-byte line writes. We close it flat, as one level ``midships_stb``, on the restricted ASAP7 cell
+list at 800 MHz. What is seen at the ports and registers is specified in the interface
+specification (doc/interface.rst). The behaviour follows the reference note "Size of store buffers
+on Intel hardware? What exactly is a store buffer?", whose section on store-address and store-data
+uops motivates the two store halves, and whose section on write coalescing motivates the merge of
+consecutive stores to one line at commit.
+
+We close it as one level because the slot array is read by both load pipelines and written by the
+store port in every cycle, so any partition boundary would cut single-cycle broadcasts.
+
+Units
+-----
+
+Each unit is one module in one file under rtl/. Instance names are fixed because the floorplan finds
+macros and groups by them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - u_slots
+     - slot_array
+     - SLOTS slots (address valid, data present, page offset, byte mask, region), both load ports'
+       comparators, flash clear by mask, free by mask, read port for commit
+   * - u_store_write
+     - store_write
+     - registers both store halves and writes them to all three copies of their memory in the next
+       cycle
+   * - u_load0, u_load1
+     - load_pipe
+     - request register, age mask, youngest-older select, memory read, tag check, response
+   * - u_records0, u_records1
+     - record_array
+     - 64 records per port, find-first-free allocation, store comparators, release by index and by
+       region
+   * - u_store_check
+     - store_check
+     - store address pipeline: record compare, hit pick, recovery read, inversion report
+   * - u_recovery0, u_recovery1
+     - recovery_ram
+     - single-port recovery memory with a two-entry write buffer and read bypass
+   * - u_commit
+     - commit
+     - in-order read of the head slot, line merge, line write, free after LINE_HOLD, st_free_seq
+   * - u_regions
+     - region_ctrl
+     - ring of four regions, open, retire and rollback, retire limit, rollback clear mask
+   * - u_counters
+     - event_counters
+     - event counters and status (core_clk)
+   * - u_regs
+     - axi_regs
+     - AXI4-Lite slave and CTRL (cfg_clk)
+   * - u_core_reset, u_cfg_reset
+     - reset_sync
+     - two-stage reset synchronizers
+   * - u_line_gate
+     - clock_gate
+     - clock gate of the line buffer's data and enables
+   * - u_ld0_data, u_ld0_tag, u_ld1_data, u_ld1_tag, u_commit_data, u_commit_tag
+     - regfile_ram
+     - wrappers of fakeregfile_128x64 (instance u_macro)
+
+Sequence numbers have 8 bits for every SLOTS from 96 to 128. The index counts modulo SLOTS and the
+wrap bit flips when it wraps, so sequence distances are computed modulo 2 x SLOTS by the functions of
+stb_pkg. At SLOTS = 128 they reduce to 8-bit subtraction.
+
+Load pipeline
+-------------
+
+Counted from the request handshake (cycle 0). Each memory latches its read address on the clock
+edge, so the memory is itself the register at the end of cycle 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - request captured in the request register
+   * - 1
+     - record allocated (index found the cycle before); recovery data written; page offset and mask
+       compared with every slot (match, cover, present); age mask from the load position and the
+       oldest held slot; results registered
+   * - 2
+     - youngest match older than the load by two priority encoders split at the load position and a
+       wrap select; the slot index drives the port's data and tag memory addresses directly; cover,
+       present and region of that slot selected and registered; the record's read field is written
+   * - 3
+     - memory data (240 ps with the 10% derate), page tag check, outcome; response registered; a
+       replay releases the record
+   * - 4
+     - response valid at the port
+
+The record keeps the distance ``pos - v`` to the version v that the load read, not v itself, so the
+store check needs one subtraction per record and not two. A load with no match stores the cache flag.
+
+Store check
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - address half captured; its slot's address fields written at the end of the cycle
+   * - 1
+     - page offset, mask, tag bits [19:12] and sequence number compared with the 128 records; hits
+       registered
+   * - 2
+     - hits masked by records still live; one hit per port by oldest region, then between ports; the
+       record index drives the recovery memory address directly
+   * - 3
+     - recovery data (or the write buffer's bypass), report registered
+   * - 4
+     - inversion report valid at the port
+
+The inversion latency is 4 cycles, exactly at the limit, so no stall may sit on this path.
+
+Commit
+------
+
+Commit reads the head slot's commit copies once it is below the retire limit, compares the line
+address with the open line in the next cycle and merges the bytes. The line buffer is clock-gated by
+u_line_gate and written only when a store merges or opens a line. A line is offered on ``lw_*`` in the
+cycle after the pipeline has no store of the same line to merge, so a line never waits for a later
+store. On acceptance the line's end sequence number enters a LINE_HOLD delay, after which the whole
+range of the line's slots is freed in one cycle by a mask. ``st_free_seq`` is the oldest held number
+delayed by three cycles, the depth of the load pipeline from compare to memory read.
+
+Region control
+--------------
+
+Four regions form a ring with an oldest pointer, a count and each region's first sequence number.
+The retire check ANDs the complete bits of the slots in ``[first, end)`` with the request's end
+taken from the cycle before, so ``rg_retire_ready`` is a register. A rollback builds a clear mask of
+every slot outside ``[oldest held, first of r)`` and a kill set of regions, both combinational from
+the handshake, so slots, records and every pipeline stage of those regions drop at the end of the
+cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Kit macro
+     - Count
+     - Ports
+     - Word
+   * - store data: load port 0, load port 1, commit
+     - fakeregfile_128x64
+     - 3
+     - 1R1W, bit write mask (all ones)
+     - 64 data bits
+   * - page tag and bundle address: same split
+     - fakeregfile_128x64
+     - 3
+     - 1R1W
+     - 36 tag bits, 28 bundle bits
+   * - record recovery data: one per load port
+     - fakeram7_64x28
+     - 2
+     - single port
+     - the load's bundle address
+
+Both macro types show 218 ps clock-to-output and 50 ps setup and hold in a typical-only view, so
+they get the 10% derate and every figure that rests on them is an estimate. The kit ships no usable
+model for either, so we write our own (rtl/models/) behind the wrappers. A 1R1W read and write of
+one word in one cycle returns the old word. It never happens in use, because data present and the
+tag are set no later than the write edge and a load reads a slot at least one cycle after it sees it.
