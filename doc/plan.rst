@@ -133,7 +133,8 @@ Commit reads the head slot's commit copies once it is below the retire limit, co
 address with the open line in the next cycle and merges the bytes. The line buffer is clock-gated by
 u_line_gate and written only when a store merges or opens a line. A line is offered on ``lw_*`` in the
 cycle after the pipeline has no store of the same line to merge, so a line never waits for a later
-store. On acceptance the line's end sequence number enters a LINE_HOLD delay, after which the whole
+store. A line also closes after five stores, so that the first store of a long run to one line
+goes out within the eight cycles that the interface allows. On acceptance the line's end sequence number enters a LINE_HOLD delay, after which the whole
 range of the line's slots is freed in one cycle by a mask. ``st_free_seq`` is the oldest held number
 delayed by three cycles, the depth of the load pipeline from compare to memory read.
 

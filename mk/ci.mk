@@ -1,0 +1,42 @@
+# CONTINUOUS INTEGRATION
+CI_DIR := $(BUILD)/ci
+CI_STEPS := lock function flow early floorplan cells selftests
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR); \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); verdict=PASS; \
+		else \
+			failed=$$((failed + 1)); verdict=FAIL; \
+		fi; \
+		echo "ci: $$step $$verdict ($$(( $$(date +%s) - start )) s)"; \
+		tail -15 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lock:
+	signoff lock
+
+# Verdicts other than FAIL and ERROR end in exit 0: PARTIAL is the best that --only can give.
+ci-function:
+	signoff run signoff/midships_stb.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-flow:
+	$(MAKE) --no-print-directory place-global
+
+ci-early:
+	signoff run signoff/midships_stb.toml --early $(BUILD)/pnr/3_place_global.odb --out $(CI_DIR)/early
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-cells:
+	$(MAKE) --no-print-directory check-kit CHECK_KIT_DESIGN=$(BUILD)/pnr/3_place_global.odb
+
+ci-selftests:
+	$(MAKE) --no-print-directory check-kit-selftest check-floorplan-selftest

@@ -1,0 +1,159 @@
+// Load records of one port and their comparators against the store address.
+module record_array #(
+  parameter int SLOTS = 128
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // ALLOCATE
+  input  logic         alloc_valid,
+  input  logic [5:0]   alloc_index,
+  input  logic [8:0]   alloc_offset,
+  input  logic [7:0]   alloc_mask,
+  input  logic [7:0]   alloc_tag,
+  input  logic [7:0]   alloc_pos,
+  input  logic [1:0]   alloc_region,
+
+  // UPDATE
+  input  logic         update_valid,
+  input  logic [5:0]   update_index,
+  input  logic         update_cache,
+  input  logic [7:0]   update_distance,
+
+  // RELEASE
+  input  logic         release_valid,
+  input  logic [5:0]   release_index,
+  input  logic [3:0]   release_regions,
+
+  // FREE RECORDS
+  output logic         free_valid,
+  output logic [5:0]   free_index,
+  output logic         records_low,
+
+  // STORE CHECK
+  input  logic [8:0]   check_offset,
+  input  logic [7:0]   check_mask,
+  input  logic [7:0]   check_tag,
+  input  logic [7:0]   check_seq,
+  output logic [63:0]  check_hit,
+  output logic [63:0]  record_valid,
+  output logic [127:0] record_region
+);
+
+  localparam int RECORDS = stb_pkg::RECORDS;
+  localparam int TAG_BITS = stb_pkg::TAG_BITS;
+
+  // RECORD FIELDS
+  logic [8:0]          record_offset [RECORDS];
+  logic [7:0]          record_mask [RECORDS];
+  logic [TAG_BITS-1:0] record_tag [RECORDS];
+  logic [7:0]          record_pos [RECORDS];
+  logic [RECORDS-1:0]  record_known;               // read field written
+  logic [RECORDS-1:0]  record_cache;               // load read the cache
+  logic [7:0]          record_distance [RECORDS];  // pos minus the version read
+
+  logic [RECORDS-1:0]  alloc_here;
+  logic [RECORDS-1:0]  update_here;
+  logic [RECORDS-1:0]  release_here;
+  logic                alloc_kept;
+  logic [RECORDS-1:0]  valid_next;
+  logic [RECORDS-1:0]  free_now;
+
+  // Lowest set bit of a 64-bit vector by a binary tree, as {found, index}.
+  function automatic logic [6:0] lowest_set(input logic [63:0] bits);
+    logic [63:0] found;
+    logic [5:0]  index [64];
+    for (int i = 0; i < 64; i++) begin
+      found[i] = bits[i];
+      index[i] = 6'd0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 6'(1 << level));
+        found[i] = found[2*i] | found[2*i+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  // Number of clear bits, saturated at three.
+  function automatic logic [1:0] clear_count(input logic [63:0] bits);
+    logic [1:0] count [64];
+    logic [2:0] sum;
+    for (int i = 0; i < 64; i++) begin
+      count[i] = {1'b0, !bits[i]};
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        sum = {1'b0, count[2*i]} + {1'b0, count[2*i+1]};
+        count[i] = sum[2] ? 2'd3 : sum[1:0];
+      end
+    end
+    return count[0];
+  endfunction
+
+  // VALID BITS
+  assign alloc_kept = !release_regions[alloc_region];
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      alloc_here[i] = alloc_valid && (alloc_index == 6'(i));
+      update_here[i] = update_valid && (update_index == 6'(i));
+      release_here[i] = (release_valid && (release_index == 6'(i))) || release_regions[record_region[2*i +: 2]];
+      valid_next[i] = (record_valid[i] && !release_here[i]) || (alloc_here[i] && alloc_kept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= '0;
+      records_low <= 1'b0;
+    end else begin
+      record_valid <= valid_next;
+      records_low <= clear_count(valid_next) != 2'd3;
+    end
+  end
+
+  // FREE RECORD SEARCH
+  // The record being allocated in this cycle still reads as free, so it is
+  // masked here to keep the next load from taking it too.
+  assign free_now = ~record_valid & ~alloc_here;
+  assign {free_valid, free_index} = lowest_set(free_now);
+
+  // FIELDS
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RECORDS; i++) begin
+      if (update_here[i]) begin
+        record_known[i] <= 1'b1;
+        record_cache[i] <= update_cache;
+        record_distance[i] <= update_distance;
+      end
+      if (alloc_here[i]) begin
+        record_known[i] <= 1'b0;
+        record_offset[i] <= alloc_offset;
+        record_mask[i] <= alloc_mask;
+        record_tag[i] <= alloc_tag;
+        record_pos[i] <= alloc_pos;
+        record_region[2*i +: 2] <= alloc_region;
+      end
+    end
+  end
+
+  // STORE COMPARATORS
+  // A record whose read field is not yet written belongs to a load one cycle
+  // ahead of the store, and counts as having read an older version.
+  always_comb begin
+    logic [7:0] store_distance;
+    logic       same_word;
+    logic       store_older;
+    logic       read_older;
+    for (int i = 0; i < RECORDS; i++) begin
+      store_distance = stb_pkg::seq_distance(record_pos[i], check_seq, SLOTS);
+      same_word = (record_offset[i] == check_offset) && |(record_mask[i] & check_mask) && (record_tag[i] == check_tag);
+      store_older = (store_distance != 8'd0) && (store_distance <= 8'(SLOTS));
+      read_older = record_cache[i] || !record_known[i] || (store_distance < record_distance[i]);
+      check_hit[i] = record_valid[i] && same_word && store_older && read_older;
+    end
+  end
+
+endmodule
