@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
-SLOTS ?= 128
+SLOTS ?= 96
 THREADS ?= 8
 export BUILD SLOTS THREADS
 

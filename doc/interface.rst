@@ -11,9 +11,10 @@ Terms
 
 - A *cycle* is one period of core_clk. A transfer on a valid/ready port happens in a cycle in which
   both are high at the rising edge that ends it. We number that cycle 0 of the transfer.
-- A *sequence number* (seq) has 8 bits: a slot index in bits [6:0] and a wrap bit in bit 7. SLOTS is
-  128, so the index counts modulo 128 and sequence arithmetic is modulo 256. For two sequence numbers
-  ``a`` and ``b``, ``a - b`` means ``(a - b) mod 256``.
+- SLOTS is 96. A *sequence number* (seq) has 8 bits: a slot index in bits [6:0], which counts from
+  0 to 95, and a wrap bit in bit 7, which flips each time the index wraps from 95 to 0. Index values
+  96 to 127 never occur. The linear value of a sequence number is ``96 * wrap + index``, and for two
+  sequence numbers ``a - b`` means the difference of their linear values modulo 192.
 - A *word* is an aligned 8-byte word given by address bits [47:3]. Its *page offset* is bits [11:3]
   and its *page tag* bits [47:12]. A byte mask selects bytes of the word (bit ``i`` is byte ``i``).
 - LINE_HOLD is 4 cycles.
@@ -278,7 +279,7 @@ Stores
 
 Each store's address half and data half arrive once each, in either order and in any cycles.
 ``st_addr_ready`` and ``st_data_ready`` are high in every cycle outside reset. A half may be sent
-for sequence numbers ``s`` with ``s - st_free_seq < 128`` only, and only for a region that is open.
+for sequence numbers ``s`` with ``s - st_free_seq < 96`` only, and only for a region that is open.
 
 A store is *held* from the acceptance of its first half until it is freed by commit (or removed by
 rollback). A held store with its address half accepted in cycle a or earlier is *visible* to a load
@@ -286,7 +287,7 @@ accepted in cycle a or later. Its data is *present* for a load accepted in cycle
 d is the cycle in which the data half was accepted.
 
 ``st_free_seq`` in cycle k is the oldest held sequence number of cycle k-3 (one past the newest
-freed store). It starts at 0 after reset and only increases.
+freed store). It starts at 0 after reset and only moves forward.
 
 Loads and forwarding
 --------------------
@@ -295,7 +296,7 @@ A load accepted in cycle u gets exactly one response, in cycle u+4, unless a rol
 is accepted in cycles u to u+3. Responses of one port come in the order of their requests.
 
 The *match* of a load is the youngest store that is visible to it, whose sequence number s is older
-than the load (``pos - s`` in ``1..128``), whose word offset (address bits [11:3]) equals the load's
+than the load (``pos - s`` in ``1..96``), whose word offset (address bits [11:3]) equals the load's
 and whose byte mask overlaps the load's. The page tag is not part of the match.
 
 .. list-table:: Outcome, in priority order
@@ -351,7 +352,7 @@ end of cycle t+1, and whose region is open. The record *hits* when all of these 
 
 - the word offsets (address bits [11:3]) are equal and the byte masks overlap;
 - page tag bits [19:12] are equal (the record keeps only these bits);
-- the store is older than the load: ``pos - s`` is in ``1..128``;
+- the store is older than the load: ``pos - s`` is in ``1..96``;
 - the load read the cache or an older version: its outcome was cache, or its match v gives
   ``pos - s < pos - v``, or the load was accepted in cycle t-1 (its match is then not yet known to
   the check and counts as older).

@@ -71,7 +71,13 @@ macros and groups by them.
 
 Sequence numbers have 8 bits for every SLOTS from 96 to 128. The index counts modulo SLOTS and the
 wrap bit flips when it wraps, so sequence distances are computed modulo 2 x SLOTS by the functions of
-stb_pkg. At SLOTS = 128 they reduce to 8-bit subtraction.
+stb_pkg. At SLOTS = 128 they reduce to 8-bit subtraction. SLOTS is 96 (see Size).
+
+The fields of each slot, and the allocation and update fields of each record, sit behind a clock gate
+of their own (wrapper clock_gate, test enable from ``scan_en``). The restricted list has no enable
+flip-flop, and the hold multiplexer that synthesis otherwise builds in front of every field bit cost
+about 20,000 cells at the first synthesis. The gates are enables in every proof, and the line buffer
+has a gate of its own for the same reason.
 
 Load pipeline
 -------------
@@ -180,3 +186,54 @@ they get the 10% derate and every figure that rests on them is an estimate. The 
 model for either, so we write our own (rtl/models/) behind the wrappers. A 1R1W read and write of
 one word in one cycle returns the old word. It never happens in use, because data present and the
 tag are set no later than the write edge and a load reads a slot at least one cycle after it sees it.
+
+Size
+----
+
+Cells were counted at each synthesis on the restricted list (flow/synth, slow corner, ``make synth``).
+Buffers are those that ABC leaves; placement repairs them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - SLOTS
+     - Cells
+     - Without buffers
+     - Flip-flops
+     - Clock gates
+     - Cell area (um2)
+   * - first synthesis, enable multiplexers
+     - 128
+     - 77,181
+     - 71,811
+     - 11,927
+     - 1
+     - 8,652
+   * - same, smallest SLOTS
+     - 96
+     - 73,680
+     - 68,973
+     - 11,033
+     - 1
+     - 8,164
+   * - field clock gates
+     - 128
+     - 57,606
+     - 54,528
+     - 11,927
+     - 385
+     - 7,458
+   * - field clock gates
+     - 96
+     - 55,593
+     - 53,040
+     - 11,033
+     - 353
+     - 7,049
+
+Scan flops, hold buffers, repair and the clock tree add to every row, so even the smallest SLOTS
+lies above the planned 50,000 placed cells. We therefore set SLOTS to 96, the value of the accepted
+range nearest that count. A SLOTS below 128 makes every ring distance a modulo-192 subtraction, and
+the 96 row includes that cost. The records (two ports of 64 with their comparators) are now the
+largest unit and do not scale with SLOTS, which is why the saving is small.

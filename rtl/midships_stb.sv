@@ -1,6 +1,6 @@
 // Midships-STB: multi-version store buffer and speculative-load checker of one VLIW core.
 module midships_stb #(
-  parameter int SLOTS = 128
+  parameter int SLOTS = 96
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
@@ -179,6 +179,7 @@ module midships_stb #(
   ) u_slots (
     .clk                (core_clk),
     .rst                (core_reset),
+    .scan_enable        (scan_en),
     .addr_write_valid   (store_addr_accept),
     .addr_write_seq     (st_addr_seq),
     .addr_write_offset  (st_addr_addr[11:3]),
@@ -434,6 +435,7 @@ module midships_stb #(
   ) u_records0 (
     .clk             (core_clk),
     .rst             (core_reset),
+    .scan_enable     (scan_en),
     .alloc_valid     (record0_alloc_valid),
     .alloc_index     (record0_alloc_index),
     .alloc_offset    (record0_alloc_offset),
@@ -465,6 +467,7 @@ module midships_stb #(
   ) u_records1 (
     .clk             (core_clk),
     .rst             (core_reset),
+    .scan_enable     (scan_en),
     .alloc_valid     (record1_alloc_valid),
     .alloc_index     (record1_alloc_index),
     .alloc_offset    (record1_alloc_offset),

@@ -4,6 +4,7 @@ module record_array #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_enable,
 
   // ALLOCATE
   input  logic         alloc_valid,
@@ -123,20 +124,61 @@ module record_array #(
   // FIELDS
   always_ff @(posedge clk) begin
     for (int i = 0; i < RECORDS; i++) begin
-      if (update_here[i]) begin
-        record_known[i] <= 1'b1;
-        record_cache[i] <= update_cache;
-        record_distance[i] <= update_distance;
-      end
       if (alloc_here[i]) begin
         record_known[i] <= 1'b0;
-        record_offset[i] <= alloc_offset;
-        record_mask[i] <= alloc_mask;
-        record_tag[i] <= alloc_tag;
-        record_pos[i] <= alloc_pos;
-        record_region[2*i +: 2] <= alloc_region;
+      end else if (update_here[i]) begin
+        record_known[i] <= 1'b1;
       end
     end
+  end
+
+  // The allocation and update fields of each record sit behind clock gates of their own. The
+  // restricted list has no enable flop, so a hold mux would cost about two cells on every bit.
+  for (genvar i = 0; i < RECORDS; i++) begin : record
+    logic                alloc_clk;
+    logic                update_clk;
+    logic [8:0]          offset;
+    logic [7:0]          mask;
+    logic [TAG_BITS-1:0] tag;
+    logic [7:0]          pos;
+    logic [1:0]          region;
+    logic                cache;
+    logic [7:0]          distance;
+
+    clock_gate u_alloc_gate (
+      .clk         (clk),
+      .enable      (alloc_here[i]),
+      .test_enable (scan_enable),
+      .gated_clk   (alloc_clk)
+    );
+
+    clock_gate u_update_gate (
+      .clk         (clk),
+      .enable      (update_here[i]),
+      .test_enable (scan_enable),
+      .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      offset <= alloc_offset;
+      mask <= alloc_mask;
+      tag <= alloc_tag;
+      pos <= alloc_pos;
+      region <= alloc_region;
+    end
+
+    always_ff @(posedge update_clk) begin
+      cache <= update_cache;
+      distance <= update_distance;
+    end
+
+    assign record_offset[i] = offset;
+    assign record_mask[i] = mask;
+    assign record_tag[i] = tag;
+    assign record_pos[i] = pos;
+    assign record_region[2*i +: 2] = region;
+    assign record_cache[i] = cache;
+    assign record_distance[i] = distance;
   end
 
   // STORE COMPARATORS

@@ -6,6 +6,7 @@ module slot_array
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_enable,
 
   // STORE HALVES
   input  logic               addr_write_valid,
@@ -70,14 +71,31 @@ module slot_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (address_write_here[i]) begin
-        slot_offset[i] <= addr_write_offset;
-        slot_mask[i] <= addr_write_mask;
-        slot_region_field[i] <= addr_write_region;
-      end
+  // SLOT FIELDS
+  // Each slot's fields sit behind a clock gate of their own. The restricted list has no enable flop,
+  // so a hold mux would cost about two cells on every field bit.
+  for (genvar i = 0; i < SLOTS; i++) begin : slot
+    logic       field_clk;
+    logic [8:0] offset;
+    logic [7:0] mask;
+    logic [1:0] region;
+
+    clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (address_write_here[i]),
+      .test_enable (scan_enable),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      offset <= addr_write_offset;
+      mask <= addr_write_mask;
+      region <= addr_write_region;
     end
+
+    assign slot_offset[i] = offset;
+    assign slot_mask[i] = mask;
+    assign slot_region_field[i] = region;
   end
 
   // LOAD COMPARATORS
