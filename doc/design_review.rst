@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the
 plan. Each fault below was shown with a failing case, and the plan was fixed before the RTL was
 written. The last column names the test or run that covers the fix. Faults found later, while the
-specification and the protocol models were written, follow in the second table.
+specification was written (N), and by a second review of the changed architecture (V), follow in the
+second table.
 
 .. list-table:: Faults in the plan
    :header-rows: 1
@@ -126,3 +127,33 @@ specification and the protocol models were written, follow in the second table.
      - The check uses the end offered in the previous cycle, so ready is a register and rises no
        earlier than the cycle after valid.
      - bench run ``test=retire``
+   * - N5
+     - At the first synthesis the hold multiplexers in front of the slot and record fields, which the
+       restricted list cannot fold into an enable flop, made up about 20,000 of 77,181 cells.
+     - medium
+     - A clock gate per slot and two per record (allocation and update fields), and SLOTS set to 96.
+       Reviewed again (V items below).
+     - synthesis counts in the plan, section Size; every bench run
+   * - V1
+     - Store 3 (region 0) hits load L of region 0 that read the cache; the report is valid in cycle
+       24, and a retire of region 0 held high since cycle 21 could be accepted in cycle 24 or 25,
+       before the core can roll the region back.
+     - high
+     - Region control marks every region named by a report, and a marked region never retires; the
+       mark is cleared by the region's rollback.
+     - bench run ``test=retire``
+   * - V2
+     - Retire of region 0 accepted in cycle 45 and the core holds valid with region 1's end in cycle
+       46; ready registered from region 0's request lets region 1 retire one cycle after its last
+       store's half.
+     - high
+     - Retire ready is low in the cycle after any retire is accepted (the RTL already did so; the
+       interface now states it).
+     - bench run ``test=retire``
+   * - V3
+     - Four regions open and retire, rollback and open offered in one cycle: open ready is low, so
+       "all are accepted" cannot hold.
+     - low
+     - Open ready follows the count at the start of the cycle; the rule covers handshakes whose
+       ready is high.
+     - interface text; bench run ``test=rollback``

@@ -253,14 +253,19 @@ The core divides its program into regions and keeps at most four open. Regions o
 ids. The k-th region opened since the end of core reset gets id ``k mod 4``, counting from 0, and a
 rollback rewinds the count to the id rolled back (the next open reuses it).
 
-- **Open.** ``rg_open_ready`` is high outside reset while fewer than four regions are open. The
+- **Open.** ``rg_open_ready`` is high outside reset while fewer than four regions are open at the
+  start of the cycle, so with four open an open is accepted no earlier than the cycle after a retire
+  or rollback. The
   region's range starts at ``rg_open_seq``, which must equal the end of the previous region (0 for
   the first region after reset, or the first number of the region rolled back).
 - **Retire.** Retire always names the oldest open region and gives its end. It is accepted only when
   every sequence number in ``[first, end)`` has had both halves accepted, no store address of the
-  region was accepted in the last four cycles, and no load of the region was accepted on either port
-  in the last three cycles. ``rg_retire_ready`` is registered: it can rise no earlier than the cycle after valid
-  rises, and it is low in the cycle after a rollback is accepted. After retire the region's stores
+  region was accepted in the last four cycles, no load of the region was accepted on either port
+  in the last three cycles, and no inversion report has named the region since it opened. A region
+  named by a report must be rolled back; it never retires. ``rg_retire_ready`` is registered: it can
+  rise no earlier than the cycle after valid rises, and it is low in the cycle after a retire or a
+  rollback is accepted. After a rollback of the region the core may drop a retire request that was
+  not accepted. After retire the region's stores
   are committable and its load records are released. The core must not send a load or a store half
   of a region after it has offered the region's retire.
 - **Rollback.** ``rg_rollback_ready`` is high in every cycle outside reset. A rollback of region r
@@ -269,7 +274,8 @@ rollback rewinds the count to the id rolled back (the next open reuses it).
   report of those regions that would appear in cycle k+1 or later, and closes those regions. A half
   for a removed sequence number accepted in cycle k is removed too. A rollback naming a region that
   is not open has no effect. The core must not send a half of a removed store after cycle k.
-- **Retire, rollback and open in one cycle.** All are accepted. Retire acts first, then the
+- **Retire, rollback and open in one cycle.** Where the readies are high, all three are accepted.
+  Retire acts first, then the
   rollback, which must name a region that stays open after the retire, then the open, which takes
   the next id after the rollback (the id rolled back) and must start at that region's first
   sequence number.
@@ -363,8 +369,8 @@ and region, which one is reported is free. No report appears for a store or a lo
 rollback was accepted in cycles t to t+3. A hit on a load that was later replayed can still be
 reported, because its record lives until cycle u+3.
 
-Retire waits for the stores of the region to finish their check, so every report for a store comes
-before or in the cycle of the region's retire.
+Retire waits for the stores of the region to finish their check, and a region named by a report
+never retires, so the core always has the report in time to roll the region back.
 
 Records and recovery data
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -634,6 +634,8 @@ module midships_stb #(
     .load0_recent       (load0_recent),
     .load1_recent       (load1_recent),
     .store_recent       (store_recent),
+    .inversion_valid    (inv_valid),
+    .inversion_region   (inv_region),
     .kill_regions       (kill_regions),
     .release_regions    (release_regions),
     .clear_mask         (clear_mask),

@@ -22,6 +22,8 @@ module region_ctrl
   input  logic [3:0]       load0_recent,
   input  logic [3:0]       load1_recent,
   input  logic [3:0]       store_recent,
+  input  logic             inversion_valid,
+  input  logic [1:0]       inversion_region,
 
   output logic [3:0]       kill_regions,
   output logic [3:0]       release_regions,
@@ -131,12 +133,27 @@ module region_ctrl
   assign region_complete = !(|(retire_range & ~slot_complete));
   assign recent_regions = load0_recent | load1_recent | store_recent;
 
+  // A region named by an inversion report must be rolled back, so it never retires. The report's
+  // own cycle counts too, because ready is computed a cycle ahead.
+  logic [3:0] inverted;
+  logic [3:0] inverted_now;
+
+  assign inverted_now = inverted | (inversion_valid ? 4'(1) << inversion_region : 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inverted <= '0;
+    end else begin
+      inverted <= inverted_now & ~kill_regions;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       retire_ready <= 1'b0;
     end else begin
       retire_ready <= rg_retire_valid && !retire_take && !rollback_take && count != 3'd0
-                   && region_complete && !recent_regions[oldest];
+                   && region_complete && !recent_regions[oldest] && !inverted_now[oldest];
     end
   end
 
