@@ -273,7 +273,9 @@ rollback rewinds the count to the id rolled back (the next open reuses it).
   the newest, the records of r and every younger region, every load response and every inversion
   report of those regions that would appear in cycle k+1 or later, and closes those regions. A half
   for a removed sequence number accepted in cycle k is removed too. A rollback naming a region that
-  is not open has no effect. The core must not send a half of a removed store after cycle k.
+  is not open has no effect. The core must not send a half of a removed store after cycle k. A load
+  of a removed region that is still offered after cycle k may be withdrawn (valid dropped without a
+  transfer), which is the one exception to the valid/ready rule.
 - **Retire, rollback and open in one cycle.** Where the readies are high, all three are accepted.
   Retire acts first, then the
   rollback, which must name a region that stays open after the retire, then the open, which takes
@@ -344,7 +346,11 @@ Forwarded data
 Load ready
 ~~~~~~~~~~
 
-Each port keeps 64 load records. ``ldp_ready`` is low in reset, while fewer than three of the port's
+Each port keeps 64 load records, shared by the open regions. A replayed load of the oldest region
+needs a record again, and younger regions release theirs only after the oldest retires, so the core
+must keep records free for the oldest region: it sends a load of a younger region only while at
+least eight of the port's records are free by its own count (loads accepted, less replays and the
+records released by retire and rollback). ``ldp_ready`` is low in reset, while fewer than three of the port's
 records are free, and while the port's recovery write buffer holds data (see Records and recovery
 data). Otherwise it is high. Records are released when the response is a replay (at the end of
 cycle u+3), when the region retires and when the region is rolled back.

@@ -24,6 +24,7 @@ module load_pipe
   output logic [63:0]        resp_data,
 
   input  logic [7:0]         head_seq,
+  input  logic [7:0]         retire_limit,
   input  logic [3:0]         kill_regions,
 
   // SLOT ARRAY
@@ -195,6 +196,7 @@ module load_pipe
   logic [47:12]     select_tag;
   logic [7:0]       select_mask;
   logic [5:0]       select_record;
+  logic [7:0]       select_limit_distance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,6 +216,7 @@ module load_pipe
     select_tag <= request_addr[47:12];
     select_mask <= request_mask;
     select_record <= request_record;
+    select_limit_distance <= seq_distance(request_pos, retire_limit, SLOTS);
   end
 
   // CYCLE 2: YOUNGEST OLDER MATCH
@@ -261,6 +264,8 @@ module load_pipe
   logic [47:12] check_tag;
   logic [7:0]   check_mask;
   logic [5:0]   check_record;
+  logic [7:0]   check_distance;
+  logic [7:0]   check_limit_distance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,6 +284,8 @@ module load_pipe
     check_tag <= select_tag;
     check_mask <= select_mask;
     check_record <= select_record;
+    check_distance <= match_distance;
+    check_limit_distance <= select_limit_distance;
   end
 
   // CYCLE 3: TAG CHECK AND OUTCOME
@@ -288,8 +295,15 @@ module load_pipe
   logic        replay;
   logic [63:0] byte_enable;
 
+  // A retired store keeps the id of its region, which a younger region may hold again by now. Such a
+  // store lies further back from the load position than the retire limit, and it commits without the
+  // load's region retiring, so it counts as another region's.
+  logic match_retired;
+
+  assign match_retired = check_distance > check_limit_distance;
+
   assign tag_equal = tag_read_data[35:0] == check_tag;
-  assign own_region = check_match_region == check_region;
+  assign own_region = check_match_region == check_region && !match_retired;
   assign forward = check_valid && check_found && check_cover && check_present && tag_equal;
   assign replay = check_valid && check_found && !(check_cover && check_present && tag_equal);
 

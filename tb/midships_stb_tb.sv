@@ -1,0 +1,2324 @@
+`timescale 1ns/1ps
+
+module midships_stb_tb;
+  import stb_model_pkg::*;
+
+  // CLOCKS, RESETS AND SCAN
+  real          period_ns = 1.25;
+  logic         core_clk = 0;
+  logic         cfg_clk = 0;
+  logic         core_rst_n = 0;
+  logic         cfg_rst_n = 0;
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  // LOAD PORTS
+  logic         ld0_valid = 0;
+  logic         ld0_ready;
+  logic [47:3]  ld0_addr = '0;
+  logic [7:0]   ld0_mask = '0;
+  logic [7:0]   ld0_pos = '0;
+  logic [1:0]   ld0_region = '0;
+  logic [27:0]  ld0_bundle = '0;
+  logic         ld0_resp_valid;
+  logic [1:0]   ld0_resp_outcome;
+  logic [2:0]   ld0_resp_cause;
+  logic [63:0]  ld0_resp_data;
+  logic         ld1_valid = 0;
+  logic         ld1_ready;
+  logic [47:3]  ld1_addr = '0;
+  logic [7:0]   ld1_mask = '0;
+  logic [7:0]   ld1_pos = '0;
+  logic [1:0]   ld1_region = '0;
+  logic [27:0]  ld1_bundle = '0;
+  logic         ld1_resp_valid;
+  logic [1:0]   ld1_resp_outcome;
+  logic [2:0]   ld1_resp_cause;
+  logic [63:0]  ld1_resp_data;
+
+  // STORE HALVES
+  logic         st_addr_valid = 0;
+  logic         st_addr_ready;
+  logic [7:0]   st_addr_seq = '0;
+  logic [47:3]  st_addr_addr = '0;
+  logic [7:0]   st_addr_mask = '0;
+  logic [1:0]   st_addr_region = '0;
+  logic [27:0]  st_addr_bundle = '0;
+  logic         st_data_valid = 0;
+  logic         st_data_ready;
+  logic [7:0]   st_data_seq = '0;
+  logic [63:0]  st_data_data = '0;
+  logic [7:0]   st_free_seq;
+
+  // REGION CONTROL
+  logic         rg_open_valid = 0;
+  logic         rg_open_ready;
+  logic [7:0]   rg_open_seq = '0;
+  logic         rg_retire_valid = 0;
+  logic         rg_retire_ready;
+  logic [7:0]   rg_retire_end = '0;
+  logic         rg_rollback_valid = 0;
+  logic         rg_rollback_ready;
+  logic [1:0]   rg_rollback_region = '0;
+
+  // INVERSION REPORT AND LINE WRITE
+  logic         inv_valid;
+  logic [27:0]  inv_store_bundle;
+  logic [27:0]  inv_load_bundle;
+  logic [1:0]   inv_region;
+  logic         inv_port;
+  logic         lw_valid;
+  logic         lw_ready = 0;
+  logic [47:6]  lw_addr;
+  logic [511:0] lw_data;
+  logic [63:0]  lw_be;
+
+  // AXI4-LITE
+  logic         s_axi_awvalid = 0;
+  logic         s_axi_awready;
+  logic [7:0]   s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 0;
+  logic         s_axi_arready;
+  logic [7:0]   s_axi_araddr = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+
+  midships_stb dut (.*);
+
+  // RUN SETTINGS
+  string        test_name = "";
+  int           seed = 1;
+  int           cycle_limit = 20000;
+  int           bench_errors;
+  bit           finishing;
+  longint unsigned rng_state = 64'h9e37_79b9_7f4a_7c15;
+
+  // CORE STIMULUS CLASSES
+  typedef class plan_region;
+
+  class plan_store;
+    logic [7:0]  seq;
+    logic [47:3] addr;
+    logic [7:0]  mask;
+    logic [63:0] data;
+    logic [27:0] bundle;
+    plan_region  region;
+    bit          addr_done;
+    bit          data_done;
+    int          addr_cycle = -1;
+    int          data_after;
+  endclass
+
+  class plan_region;
+    int          inst;
+    logic [1:0]  id;
+    logic [7:0]  first;
+    int          size;
+    plan_store   stores[$];
+    int          loads_out;
+    bit          retire_offered;
+    bit          doomed;
+    bit          killed;
+    bit          safe;
+    int          last_addr_cycle = -100;
+
+    function logic [7:0] end_seq();
+      return seq_add(first, size);
+    endfunction
+
+    function int addr_left();
+      int n = 0;
+      foreach (stores[i]) if (!stores[i].addr_done) n++;
+      return n;
+    endfunction
+
+    function bit complete();
+      foreach (stores[i]) if (!stores[i].addr_done || !stores[i].data_done) return 0;
+      return 1;
+    endfunction
+  endclass
+
+  class plan_load;
+    plan_region  region;
+    load_req_t   req;
+    int          ready_at;
+  endclass
+
+  // MONITOR
+  stb_model     model = new;
+  core_sample   sample = new;
+  axi_sample    axi = new;
+  int           edge_index;
+  bit           fire_ld[2];
+  bit           fire_sa;
+  bit           fire_sd;
+  bit           fire_open;
+  bit           fire_retire;
+  bit           fire_rollback;
+  bit           fire_lw;
+  bit           resp_seen[2];
+  load_resp_t   resp_last[2];
+  bit           inv_seen;
+  inv_t         inv_last;
+  bit           cfg_edge_last;
+  bit           fire_aw;
+  bit           fire_w;
+  bit           fire_b;
+  bit           fire_ar;
+  bit           fire_r;
+  logic [31:0]  r_data_last = '0;
+  logic [1:0]   r_resp_last = '0;
+  logic [1:0]   b_resp_last = '0;
+
+  // figures
+  load_entry    answer_queue[2][$];
+  int           store_cycle_of[int];
+  int           load_latency = -1;
+  int           inversion_latency = -1;
+  int           ops_from = -1;
+  int           ops_to = -1;
+  int           ops_count;
+  bit           log_responses;
+  load_resp_t   resp_log[2][int];
+
+  // directed expectations: mode 1 response or report due, 2 none, 3 report naming any of the listed loads
+  load_resp_t   want_resp[2][int];
+  int           want_resp_mode[2][int];
+  inv_t         want_inv[int];
+  int           want_inv_mode[int];
+  logic [27:0]  want_inv_loads[int][$];
+
+  // OFFERS TO THE CORE PORTS
+  bit           offer_ld[2];
+  load_req_t    offer_ld_req[2];
+  bit           offer_sa;
+  store_addr_t  offer_sa_req;
+  bit           offer_sd;
+  store_data_t  offer_sd_req;
+  bit           offer_open;
+  logic [7:0]   offer_open_seq = '0;
+  bit           offer_retire;
+  logic [7:0]   offer_retire_end = '0;
+  bit           offer_rollback;
+  logic [1:0]   offer_rollback_region = '0;
+  bit           lw_ready_drive = 1;
+  int           took_ld[2] = '{-1, -1};
+  int           took_sa = -1;
+  int           took_sd = -1;
+  int           took_open = -1;
+  int           took_retire = -1;
+  int           took_rollback = -1;
+  int           last_progress;
+  int           progress_limit = 3000;
+
+  // STIMULUS STATE
+  bit           axi_background;
+  bit           axi_idle = 1;
+  logic [7:0]   data_offset[8] = '{default: '0};
+  logic [7:0]   data_flip[8] = '{default: '0};
+  int           store_serial;
+  int           load_serial;
+  logic [35:0]  tags[4] = '{default: '0};
+  int           pool_line;
+  int           pool_run;
+  bit           engine_on;
+  bit           engine_drain;
+  plan_region   regions[$];
+  plan_store    recent[$];
+  plan_load     inflight[2][int];
+  plan_load     reissue[2][$];
+  int           tries_at[256];
+  logic [1:0]   core_next_id = '0;
+  logic [7:0]   core_next_first = '0;
+  int           region_serial;
+  logic [7:0]   free_now = '0;
+  int           lw_low_left;
+  plan_load     offer_ld_plan[2];
+  plan_store    offer_sa_plan;
+  plan_store    offer_sd_plan;
+  plan_region   offer_open_plan;
+  plan_region   offer_retire_plan;
+  plan_region   offer_rollback_plan;
+  logic [1:0]   dir_next_id = '0;
+  bit           dir_addr_sent[256];
+  bit           dir_data_sent[256];
+  logic [7:0]   inv_seq = '0;
+  logic [1:0]   inv_r0 = '0;
+  bit           stream_on;
+  int           stream_port;
+  logic [7:0]   stream_pos = '0;
+  logic [1:0]   stream_region = '0;
+  int           stream_count;
+  logic [47:3]  stream_word[int];
+  logic [27:0]  stream_bundle[int];
+
+  // engine knobs
+  bit           k_workload;
+  int           k_load_pct = 100;
+  int           k_hoist_pct;
+  int           k_shuffle_pct;
+  int           k_data_lag = 2;
+  int           k_store_pct = 100;
+  int           k_region_min = 16;
+  int           k_region_max = 40;
+  int           k_rollback_permille;
+  int           k_lw_low_pct = 2;
+  int           k_lw_burst = 1;
+  int           k_open_margin = 3;
+
+  // CLOCK GENERATION
+  // cfg_clk toggles on every core_clk rising edge, so it rises on even edges, set before core_clk in the
+  // same time step.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      cfg_clk = ~cfg_clk;
+      core_clk = 1;
+      #(period_ns / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  // RANDOM NUMBERS
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rnd_range(int lo, int hi);
+    return lo + int'(rnd() % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rnd() % 100) < percent;
+  endfunction
+
+  function automatic logic [7:0] rnd_mask();
+    logic [7:0] m;
+    do m = 8'(rnd()); while (m == 0);
+    return m;
+  endfunction
+
+  function automatic logic [7:0] sub_mask(logic [7:0] of_mask);
+    logic [7:0] m;
+    do m = 8'(rnd()) & of_mask; while (m == 0);
+    return m;
+  endfunction
+
+  function void bench_fail(string text);
+    bench_errors++;
+    if (bench_errors <= 25) $display("ERROR cycle %0d: %s", edge_index, text);
+  endfunction
+
+  // MONITOR PROCESS
+  function automatic load_resp_t port_resp(int p);
+    load_resp_t r;
+    r.outcome = p == 0 ? ld0_resp_outcome : ld1_resp_outcome;
+    r.cause = p == 0 ? ld0_resp_cause : ld1_resp_cause;
+    r.data = p == 0 ? ld0_resp_data : ld1_resp_data;
+    return r;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int k;
+    k = edge_index;
+
+    sample.ld_valid[0] = ld0_valid;
+    sample.ld_ready[0] = ld0_ready;
+    sample.ld[0] = '{addr: ld0_addr, mask: ld0_mask, pos: ld0_pos, region: ld0_region, bundle: ld0_bundle};
+    sample.resp_valid[0] = ld0_resp_valid;
+    sample.resp[0] = port_resp(0);
+    sample.ld_valid[1] = ld1_valid;
+    sample.ld_ready[1] = ld1_ready;
+    sample.ld[1] = '{addr: ld1_addr, mask: ld1_mask, pos: ld1_pos, region: ld1_region, bundle: ld1_bundle};
+    sample.resp_valid[1] = ld1_resp_valid;
+    sample.resp[1] = port_resp(1);
+    sample.st_addr_valid = st_addr_valid;
+    sample.st_addr_ready = st_addr_ready;
+    sample.st_addr = '{seq: st_addr_seq, addr: st_addr_addr, mask: st_addr_mask, region: st_addr_region, bundle: st_addr_bundle};
+    sample.st_data_valid = st_data_valid;
+    sample.st_data_ready = st_data_ready;
+    sample.st_data = '{seq: st_data_seq, data: st_data_data};
+    sample.st_free_seq = st_free_seq;
+    sample.open_valid = rg_open_valid;
+    sample.open_ready = rg_open_ready;
+    sample.open_seq = rg_open_seq;
+    sample.retire_valid = rg_retire_valid;
+    sample.retire_ready = rg_retire_ready;
+    sample.retire_end = rg_retire_end;
+    sample.rollback_valid = rg_rollback_valid;
+    sample.rollback_ready = rg_rollback_ready;
+    sample.rollback_region = rg_rollback_region;
+    sample.inv_valid = inv_valid;
+    sample.inv = '{store_bundle: inv_store_bundle, load_bundle: inv_load_bundle, region: inv_region, port: inv_port};
+    sample.lw_valid = lw_valid;
+    sample.lw_ready = lw_ready;
+    sample.lw = '{addr: lw_addr, data: lw_data, be: lw_be};
+    model.cycle(sample, k);
+
+    fire_ld[0] = ld0_valid && ld0_ready;
+    fire_ld[1] = ld1_valid && ld1_ready;
+    fire_sa = st_addr_valid && st_addr_ready;
+    fire_sd = st_data_valid && st_data_ready;
+    fire_open = rg_open_valid && rg_open_ready;
+    fire_retire = rg_retire_valid && rg_retire_ready;
+    fire_rollback = rg_rollback_valid && rg_rollback_ready;
+    fire_lw = lw_valid && lw_ready;
+    resp_seen[0] = ld0_resp_valid;
+    resp_seen[1] = ld1_resp_valid;
+    resp_last[0] = sample.resp[0];
+    resp_last[1] = sample.resp[1];
+    inv_seen = inv_valid;
+    inv_last = sample.inv;
+
+    if (!model.core_in_reset(k)) begin
+      check_wanted(k);
+      measure(k);
+    end
+
+    cfg_edge_last = cfg_clk;
+    if (cfg_clk) begin
+      axi.awvalid = s_axi_awvalid;
+      axi.awready = s_axi_awready;
+      axi.awaddr = s_axi_awaddr;
+      axi.wvalid = s_axi_wvalid;
+      axi.wready = s_axi_wready;
+      axi.wdata = s_axi_wdata;
+      axi.wstrb = s_axi_wstrb;
+      axi.bvalid = s_axi_bvalid;
+      axi.bready = s_axi_bready;
+      axi.bresp = s_axi_bresp;
+      axi.arvalid = s_axi_arvalid;
+      axi.arready = s_axi_arready;
+      axi.araddr = s_axi_araddr;
+      axi.rvalid = s_axi_rvalid;
+      axi.rready = s_axi_rready;
+      axi.rdata = s_axi_rdata;
+      axi.rresp = s_axi_rresp;
+      model.axi_cycle(axi, k);
+      fire_aw = s_axi_awvalid && s_axi_awready;
+      fire_w = s_axi_wvalid && s_axi_wready;
+      fire_b = s_axi_bvalid && s_axi_bready;
+      fire_ar = s_axi_arvalid && s_axi_arready;
+      fire_r = s_axi_rvalid && s_axi_rready;
+      r_data_last = s_axi_rdata;
+      r_resp_last = s_axi_rresp;
+      b_resp_last = s_axi_bresp;
+    end
+    edge_index = k + 1;
+  end
+
+  function automatic void measure(int k);
+    for (int p = 0; p < 2; p++) begin
+      if (model.taken[p] != null) answer_queue[p].push_back(model.taken[p]);
+      if (resp_seen[p]) begin
+        while (answer_queue[p].size() > 0) begin
+          load_entry head = answer_queue[p][0];
+          if (!head.region.killed_in(head.cycle, head.cycle + 3)) break;
+          void'(answer_queue[p].pop_front());
+        end
+        if (answer_queue[p].size() > 0) begin
+          int latency = k - answer_queue[p].pop_front().cycle;
+          if (latency > load_latency) load_latency = latency;
+        end
+        if (log_responses) resp_log[p][k] = resp_last[p];
+      end
+    end
+    if (fire_sa) store_cycle_of[int'(st_addr_bundle)] = k;
+    if (inv_seen && store_cycle_of.exists(int'(inv_last.store_bundle))) begin
+      int latency = k - store_cycle_of[int'(inv_last.store_bundle)];
+      if (latency > inversion_latency) inversion_latency = latency;
+    end
+    if (k >= ops_from && k < ops_to) ops_count += int'(fire_ld[0]) + int'(fire_ld[1]) + int'(fire_sa);
+  endfunction
+
+  function automatic void check_wanted(int k);
+    for (int p = 0; p < 2; p++) begin
+      if (!want_resp_mode[p].exists(k)) continue;
+      if (want_resp_mode[p][k] == 2 && resp_seen[p]) bench_fail($sformatf("ld%0d: a response appears although its load was removed", p));
+      if (want_resp_mode[p][k] == 1) begin
+        if (!resp_seen[p]) bench_fail($sformatf("ld%0d: the directed response is missing", p));
+        else if (resp_last[p] != want_resp[p][k])
+          bench_fail($sformatf("ld%0d: outcome %0d cause %0d data %h, the test expects %0d %0d %h", p, resp_last[p].outcome,
+                               resp_last[p].cause, resp_last[p].data, want_resp[p][k].outcome, want_resp[p][k].cause, want_resp[p][k].data));
+      end
+      want_resp_mode[p].delete(k);
+      want_resp[p].delete(k);
+    end
+    if (want_inv_mode.exists(k)) begin
+      if (want_inv_mode[k] == 2 && inv_seen) bench_fail($sformatf("inversion report (store bundle %h) where the test expects none", inv_last.store_bundle));
+      if (want_inv_mode[k] != 2) begin
+        bit found = want_inv_mode[k] == 1 && inv_last.load_bundle == want_inv[k].load_bundle;
+        foreach (want_inv_loads[k][i]) if (inv_last.load_bundle == want_inv_loads[k][i]) found = 1;
+        if (!inv_seen) bench_fail($sformatf("the directed inversion report (store bundle %h) is missing", want_inv[k].store_bundle));
+        else if (inv_last.store_bundle != want_inv[k].store_bundle || inv_last.region != want_inv[k].region ||
+                 inv_last.port != want_inv[k].port || !found)
+          bench_fail($sformatf("inversion report %h/%h region %0d port %0d, the test expects %h/%h region %0d port %0d",
+                               inv_last.store_bundle, inv_last.load_bundle, inv_last.region, inv_last.port,
+                               want_inv[k].store_bundle, want_inv[k].load_bundle, want_inv[k].region, want_inv[k].port));
+      end
+      want_inv_mode.delete(k);
+      want_inv.delete(k);
+      want_inv_loads.delete(k);
+    end
+  endfunction
+
+  function automatic void expect_resp(int p, int k, logic [1:0] outcome, logic [2:0] cause, logic [63:0] data = '0);
+    want_resp_mode[p][k] = 1;
+    want_resp[p][k] = '{outcome: outcome, cause: cause, data: data};
+  endfunction
+
+  function automatic void expect_no_resp(int p, int k);
+    want_resp_mode[p][k] = 2;
+  endfunction
+
+  function automatic void expect_inv(int k, logic [27:0] store_bundle, logic [27:0] load_bundle, logic [1:0] region, bit port);
+    want_inv_mode[k] = 1;
+    want_inv[k] = '{store_bundle: store_bundle, load_bundle: load_bundle, region: region, port: port};
+  endfunction
+
+  function automatic void expect_no_inv(int k);
+    want_inv_mode[k] = 2;
+  endfunction
+
+  // Idle payloads carry noise, so the design is seen to ignore them.
+  function automatic void drive();
+    load_req_t   ld_noise[2];
+    store_addr_t sa_noise;
+    store_data_t sd_noise;
+    for (int p = 0; p < 2; p++) ld_noise[p] = {rnd(), rnd(), rnd()};
+    sa_noise = {rnd(), rnd(), rnd()};
+    sd_noise = {rnd(), rnd(), rnd()};
+    ld0_valid = offer_ld[0];
+    {ld0_addr, ld0_mask, ld0_pos, ld0_region, ld0_bundle} = offer_ld[0] ? offer_ld_req[0] : ld_noise[0];
+    ld1_valid = offer_ld[1];
+    {ld1_addr, ld1_mask, ld1_pos, ld1_region, ld1_bundle} = offer_ld[1] ? offer_ld_req[1] : ld_noise[1];
+    st_addr_valid = offer_sa;
+    {st_addr_seq, st_addr_addr, st_addr_mask, st_addr_region, st_addr_bundle} = offer_sa ? offer_sa_req : sa_noise;
+    st_data_valid = offer_sd;
+    {st_data_seq, st_data_data} = offer_sd ? offer_sd_req : sd_noise;
+    rg_open_valid = offer_open;
+    rg_open_seq = offer_open ? offer_open_seq : 8'(rnd());
+    rg_retire_valid = offer_retire;
+    rg_retire_end = offer_retire ? offer_retire_end : 8'(rnd());
+    rg_rollback_valid = offer_rollback;
+    rg_rollback_region = offer_rollback ? offer_rollback_region : 2'(rnd());
+    lw_ready = lw_ready_drive && core_rst_n;
+  endfunction
+
+  function automatic void clear_offers();
+    offer_ld = '{0, 0};
+    offer_sa = 0;
+    offer_sd = 0;
+    offer_open = 0;
+    offer_retire = 0;
+    offer_rollback = 0;
+  endfunction
+
+  // Inputs are driven by a process of their own, a quarter period after the falling edge, once the
+  // stimulus has settled its offers for the coming edge. Inputs driven from inside the stimulus
+  // tasks left the design's input logic unevaluated in the simulator until the next rising edge.
+  always @(negedge core_clk) begin
+    #(period_ns / 4.0);
+    drive();
+  end
+
+  // One cycle: pass the rising edge and take what was accepted at it; the offers made before it are
+  // driven by the process above.
+  task automatic tick();
+    int k;
+    @(negedge core_clk);
+    k = edge_index - 1;
+    if (engine_on) engine_outputs(k);
+    for (int p = 0; p < 2; p++) if (offer_ld[p] && fire_ld[p]) begin
+      offer_ld[p] = 0;
+      took_ld[p] = k;
+      if (engine_on) engine_load_taken(p, k);
+    end
+    if (offer_sa && fire_sa) begin
+      offer_sa = 0;
+      took_sa = k;
+      if (engine_on) engine_address_taken(k);
+    end
+    if (offer_sd && fire_sd) begin
+      offer_sd = 0;
+      took_sd = k;
+      if (engine_on) engine_data_taken();
+    end
+    if (offer_retire && fire_retire) begin
+      offer_retire = 0;
+      took_retire = k;
+      if (engine_on) engine_retire_taken();
+    end
+    if (offer_rollback) begin
+      if (!fire_rollback) bench_fail("rollback offered outside reset was not accepted");
+      offer_rollback = 0;
+      took_rollback = k;
+      if (engine_on) engine_rollback_taken(k);
+    end
+    if (offer_open && fire_open) begin
+      offer_open = 0;
+      took_open = k;
+      if (engine_on) engine_open_taken();
+    end
+    if (fire_ld[0] || fire_ld[1] || fire_sa || fire_sd) last_progress = k;
+    if (finishing) return;
+    if (model.errors + bench_errors > 25) finish_run("too many errors");
+    if (edge_index > cycle_limit) begin
+      bench_fail($sformatf("watchdog: the test did not end within %0d cycles", cycle_limit));
+      finish_run("watchdog");
+    end
+    if (engine_on && engine_busy() && edge_index - last_progress > progress_limit) begin
+      bench_fail($sformatf("watchdog: no load or store accepted for %0d cycles (offers ld %0d%0d st %0d%0d retire %0d rollback %0d, ready ld %0d%0d retire %0d, regions %0d, reissue %0d/%0d)",
+                           progress_limit, offer_ld[0], offer_ld[1], offer_sa, offer_sd, offer_retire, offer_rollback,
+                           ld0_ready, ld1_ready, rg_retire_ready, regions.size(), reissue[0].size(), reissue[1].size()));
+      finish_run("watchdog");
+    end
+    if (engine_on) engine_step();
+  endtask
+
+  task automatic ticks(int n);
+    repeat (n) tick();
+  endtask
+
+  // Tick until every offer is taken.
+  task automatic settle(int limit = 200);
+    int start = edge_index;
+    while (offer_ld[0] || offer_ld[1] || offer_sa || offer_sd || offer_open || offer_retire || offer_rollback) begin
+      tick();
+      if (edge_index - start > limit) begin
+        bench_fail($sformatf("offers pending for %0d cycles (ld %0d%0d st %0d%0d open %0d retire %0d)", limit, offer_ld[0],
+                             offer_ld[1], offer_sa, offer_sd, offer_open, offer_retire));
+        finish_run("stuck offer");
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset(int cycles);
+    core_rst_n = 0;
+    model.core_pin(0, edge_index);
+    engine_on = 0;
+    clear_offers();
+    engine_clear();
+    core_next_id = 0;
+    core_next_first = 0;
+    dir_next_id = 0;
+    answer_queue[0].delete();
+    answer_queue[1].delete();
+    ticks(cycles);
+    core_rst_n = 1;
+    model.core_pin(1, edge_index);
+    lw_ready_drive = 1;
+    ticks(2);
+  endtask
+
+  function automatic int next_cfg_edge();
+    return edge_index % 2 == 0 ? edge_index : edge_index + 1;
+  endfunction
+
+  // AXI MASTER
+  // AXI inputs change on the core_clk falling edge that follows a cfg_clk rising edge.
+  task automatic axi_step();
+    @(negedge core_clk);
+    while (!cfg_edge_last) @(negedge core_clk);
+  endtask
+
+  task automatic axi_read(logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp, input int rready_delay = 0);
+    int waited = 0;
+    s_axi_arvalid = 1;
+    s_axi_araddr = addr;
+    s_axi_rready = rready_delay == 0;
+    do begin
+      axi_step();
+      waited++;
+    end while (!fire_ar && cfg_rst_n && waited < 100);
+    s_axi_arvalid = 0;
+    s_axi_araddr = 8'(rnd());
+    if (!fire_ar) begin
+      if (cfg_rst_n) bench_fail($sformatf("AXI read of %h not accepted", addr));
+      s_axi_rready = 0;
+      return;
+    end
+    waited = 0;
+    do begin
+      axi_step();
+      waited++;
+      if (waited >= rready_delay) s_axi_rready = 1;
+    end while (!fire_r && cfg_rst_n && waited < 100);
+    s_axi_rready = 0;
+    data = r_data_last;
+    resp = r_resp_last;
+    if (!fire_r && cfg_rst_n) bench_fail($sformatf("AXI read of %h got no data", addr));
+  endtask
+
+  // order: 0 AW and W together, 1 AW first, 2 W first
+  task automatic axi_write(logic [7:0] addr, logic [31:0] data, logic [3:0] strb, int order = 0, int gap = 0,
+                           int bready_delay = 0, output logic [1:0] resp);
+    bit aw_done = 0;
+    bit w_done = 0;
+    int waited = 0;
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = order != 2;
+    s_axi_wvalid = order != 1;
+    s_axi_bready = bready_delay == 0;
+    while (!(aw_done && w_done) && cfg_rst_n && waited < 100) begin
+      axi_step();
+      waited++;
+      if (fire_aw) begin
+        aw_done = 1;
+        s_axi_awvalid = 0;
+      end
+      if (fire_w) begin
+        w_done = 1;
+        s_axi_wvalid = 0;
+      end
+      if (waited > gap && order == 1 && !w_done) s_axi_wvalid = 1;
+      if (waited > gap && order == 2 && !aw_done) s_axi_awvalid = 1;
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    if (!(aw_done && w_done)) begin
+      if (cfg_rst_n) bench_fail($sformatf("AXI write of %h not accepted", addr));
+      s_axi_bready = 0;
+      return;
+    end
+    waited = 0;
+    do begin
+      axi_step();
+      waited++;
+      if (waited >= bready_delay) s_axi_bready = 1;
+    end while (!fire_b && cfg_rst_n && waited < 100);
+    s_axi_bready = 0;
+    resp = b_resp_last;
+    if (!fire_b && cfg_rst_n) bench_fail($sformatf("AXI write of %h got no response", addr));
+  endtask
+
+  task automatic axi_read_all();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi_read(REG_ID, data, resp);
+    if (data != ID_VALUE) bench_fail($sformatf("ID reads %h", data));
+    axi_read(REG_CTRL, data, resp);
+    axi_read(REG_STATUS, data, resp);
+    for (int i = 0; i < EVENTS; i++) axi_read(REG_COUNTER + 8'(4 * i), data, resp);
+  endtask
+
+  task automatic set_ctrl(logic [31:0] value);
+    logic [1:0] resp;
+    axi_write(REG_CTRL, value, 4'b0011, 0, 0, 0, resp);
+  endtask
+
+  // Random register traffic beside core traffic.
+
+  task automatic axi_traffic();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi_idle = 0;
+    while (axi_background) begin
+      int pick = rnd_range(0, 99);
+      if (!cfg_rst_n) begin
+        axi_step();
+        continue;
+      end
+      if (pick < 70) axi_read(8'(4 * rnd_range(0, 13)), data, resp, rnd_range(0, 2));
+      else if (pick < 85) begin
+        axi_write(REG_CTRL, {23'd0, pick < 77, 6'd0, chance(50), 1'b1}, 4'b0011, rnd_range(0, 2), rnd_range(0, 2), rnd_range(0, 2), resp);
+      end
+      else if (pick < 90) axi_write(8'(4 * rnd_range(3, 15)), rnd(), 4'hf, 0, 0, 0, resp);
+      else repeat (rnd_range(1, 20)) axi_step();
+    end
+    axi_idle = 1;
+  endtask
+
+  task automatic stop_axi_traffic();
+    axi_background = 0;
+    while (!axi_idle) tick();
+  endtask
+
+  // ADDRESSES AND DATA
+
+  // Each byte lane counts through all 256 values, so no two of 256 consecutive stores share a byte.
+  function automatic logic [63:0] store_data(int serial);
+    logic [63:0] d;
+    for (int i = 0; i < 8; i++) d[8*i +: 8] = (8'(serial) + data_offset[i]) ^ data_flip[i];
+    return d;
+  endfunction
+
+  function automatic logic [27:0] next_store_bundle();
+    store_serial++;
+    return 28'(32'h0100_0000 + store_serial);
+  endfunction
+
+  function automatic logic [27:0] next_load_bundle();
+    load_serial++;
+    return 28'(32'h0800_0000 + load_serial);
+  endfunction
+
+  function automatic logic [47:3] word(logic [35:0] tag, int line, int index);
+    return {tag, 6'(line), 3'(index)};
+  endfunction
+
+  // CORE STIMULUS ENGINE
+
+  function automatic void engine_clear();
+    regions.delete();
+    recent.delete();
+    for (int p = 0; p < 2; p++) begin
+      inflight[p].delete();
+      reissue[p].delete();
+      offer_ld_plan[p] = null;
+    end
+    foreach (tries_at[i]) tries_at[i] = 0;
+    engine_drain = 0;
+  endfunction
+
+  function automatic bit engine_busy();
+    return regions.size() > 0 || !engine_drain;
+  endfunction
+
+  function automatic plan_region region_with_id(logic [1:0] id);
+    foreach (regions[i]) if (regions[i].id == id) return regions[i];
+    return null;
+  endfunction
+
+  function automatic bit older_than(logic [7:0] seq, logic [7:0] pos);
+    int d = distance(pos, seq);
+    return d >= 1 && d <= SLOTS;
+  endfunction
+
+  function automatic void engine_outputs(int k);
+    for (int p = 0; p < 2; p++) begin
+      plan_load l;
+      if (!resp_seen[p] || !inflight[p].exists(k - 4)) continue;
+      l = inflight[p][k - 4];
+      inflight[p].delete(k - 4);
+      if (l.region.killed) continue;
+      if (resp_last[p].outcome != OUTCOME_REPLAY) l.region.loads_out--;
+      else if (resp_last[p].cause[2] && resp_last[p].cause[1:0] != CAUSE_NOT_PRESENT) l.region.doomed = 1;
+      else begin
+        l.ready_at = edge_index + (resp_last[p].cause[1:0] == CAUSE_NOT_PRESENT ? 2 : 6);
+        reissue[p].push_back(l);
+      end
+    end
+    if (inv_seen) begin
+      plan_region r = region_with_id(inv_last.region);
+      if (r != null) r.doomed = 1;
+    end
+  endfunction
+
+  function automatic void engine_load_taken(int p, int k);
+    if (offer_ld_plan[p] == null) return;
+    inflight[p][k] = offer_ld_plan[p];
+    offer_ld_plan[p] = null;
+  endfunction
+
+  function automatic void engine_address_taken(int k);
+    plan_store s = offer_sa_plan;
+    if (s == null) return;
+    s.addr_done = 1;
+    s.addr_cycle = k;
+    s.region.last_addr_cycle = k;
+    if (k_workload) s.data_after = k + k_data_lag;
+    recent.push_back(s);
+    if (recent.size() > 48) void'(recent.pop_front());
+    offer_sa_plan = null;
+  endfunction
+
+  function automatic void engine_data_taken();
+    if (offer_sd_plan != null) offer_sd_plan.data_done = 1;
+    offer_sd_plan = null;
+  endfunction
+
+  function automatic void engine_retire_taken();
+    if (offer_retire_plan != null && regions.size() > 0) if (regions[0] == offer_retire_plan) void'(regions.pop_front());
+    offer_retire_plan = null;
+  endfunction
+
+  function automatic void engine_open_taken();
+    plan_region r = offer_open_plan;
+    if (r == null) return;
+    r.id = core_next_id;
+    core_next_id = core_next_id + 2'd1;
+    core_next_first = r.end_seq();
+    regions.push_back(r);
+    offer_open_plan = null;
+  endfunction
+
+  function automatic void engine_rollback_taken(int k);
+    plan_region r = offer_rollback_plan;
+    int at = -1;
+    plan_store keep[$];
+    offer_rollback_plan = null;
+    if (r == null) return;
+    foreach (regions[i]) if (regions[i] == r) at = i;
+    if (at < 0) return;
+    for (int i = at; i < regions.size(); i++) regions[i].killed = 1;
+    while (regions.size() > at) void'(regions.pop_back());
+    foreach (recent[i]) if (!recent[i].region.killed) keep.push_back(recent[i]);
+    recent = keep;
+    for (int p = 0; p < 2; p++) begin
+      plan_load waiting[$];
+      int gone[$];
+      foreach (reissue[p][i]) if (!reissue[p][i].region.killed) waiting.push_back(reissue[p][i]);
+      reissue[p] = waiting;
+      foreach (inflight[p][u]) if (inflight[p][u].region.killed && u >= k - 3) gone.push_back(u);
+      foreach (gone[i]) inflight[p].delete(gone[i]);
+    end
+    // a load of a removed region that is still offered is withdrawn, as the interface allows
+    for (int p = 0; p < 2; p++) if (offer_ld[p] && offer_ld_plan[p] != null) if (offer_ld_plan[p].region.killed) begin
+      offer_ld[p] = 0;
+      offer_ld_plan[p] = null;
+    end
+    core_next_id = r.id;
+    core_next_first = r.first;
+    tries_at[r.first]++;
+
+    // a retire that a report held back is dropped once its region is rolled back
+    if (offer_retire && offer_retire_plan != null) if (offer_retire_plan.killed) begin
+      offer_retire = 0;
+      offer_retire_plan = null;
+    end
+  endfunction
+
+  function automatic plan_region plan_new_region(logic [7:0] first);
+    plan_region r = new;
+    r.inst = ++region_serial;
+    r.first = first;
+    r.size = rnd_range(k_region_min, k_region_max);
+    r.safe = !k_workload && tries_at[first] >= 2;
+    for (int i = 0; i < r.size; i++) begin
+      plan_store s = new;
+      s.seq = seq_add(first, i);
+      s.region = r;
+      s.bundle = next_store_bundle();
+      s.data = store_data(store_serial);
+      if (k_workload) begin
+        int line = (store_serial / 8) % 32;
+        s.addr = {tags[(store_serial / 8) % 4], 1'b0, 5'(line), 3'(store_serial % 8)};
+        s.mask = chance(60) ? 8'hff : chance(50) ? (chance(50) ? 8'h0f : 8'hf0) : rnd_mask();
+      end else begin
+        if (pool_run == 0) begin
+          pool_line = rnd_range(3, 5);
+          pool_run = rnd_range(1, 6);
+        end
+        pool_run--;
+        s.addr = word(tags[rnd_range(0, 2)], pool_line, rnd_range(0, 7));
+        s.mask = chance(40) ? 8'hff : chance(30) ? (chance(50) ? 8'h0f : 8'hf0) : rnd_mask();
+        s.data_after = chance(30) ? edge_index + rnd_range(1, 12) : 0;
+      end
+      r.stores.push_back(s);
+    end
+    return r;
+  endfunction
+
+  function automatic bit load_offered_for(plan_region from);
+    if (from == null) return 0;
+    for (int p = 0; p < 2; p++)
+      if (offer_ld[p] && offer_ld_plan[p] != null) if (offer_ld_plan[p].region == from) return 1;
+    return 0;
+  endfunction
+
+  // The oldest store whose address half is neither taken nor offered.
+  function automatic logic [7:0] address_frontier();
+    foreach (regions[i])
+      foreach (regions[i].stores[j]) begin
+        plan_store s = regions[i].stores[j];
+        if (!s.addr_done && !(offer_sa && offer_sa_plan == s)) return s.seq;
+      end
+    return core_next_first;
+  endfunction
+
+  function automatic bit sendable(plan_store s);
+    return !s.region.retire_offered && !s.region.killed && distance(s.seq, free_now) < SLOTS;
+  endfunction
+
+  function automatic plan_store pick_address();
+    plan_store candidates[$];
+    foreach (regions[i]) foreach (regions[i].stores[j]) begin
+      plan_store s = regions[i].stores[j];
+      if (s.addr_done || !sendable(s)) continue;
+      if (candidates.size() == 0 && !chance(k_shuffle_pct)) return s;
+      candidates.push_back(s);
+      if (candidates.size() >= 12) break;
+    end
+    if (candidates.size() == 0) return null;
+    return candidates[rnd_range(0, candidates.size() - 1)];
+  endfunction
+
+  function automatic plan_store pick_data();
+    plan_store candidates[$];
+    foreach (regions[i]) foreach (regions[i].stores[j]) begin
+      plan_store s = regions[i].stores[j];
+      if (s.data_done || !sendable(s)) continue;
+      if (k_workload) return (s.addr_done && s.data_after <= edge_index) ? s : null;
+      if (s.data_after > edge_index) continue;
+      if (candidates.size() == 0 && !chance(k_shuffle_pct)) return s;
+      candidates.push_back(s);
+      if (candidates.size() >= 12) break;
+    end
+    if (candidates.size() == 0) return null;
+    return candidates[rnd_range(0, candidates.size() - 1)];
+  endfunction
+
+  function automatic plan_store recent_older(logic [7:0] pos, bit retired_only, int depth);
+    plan_store found[$];
+    for (int i = recent.size() - 1; i >= 0 && i >= recent.size() - depth; i--) begin
+      plan_store s = recent[i];
+      bit retired = s.region.retire_offered && regions.size() > 0 && regions[0] != s.region;
+      if (!older_than(s.seq, pos)) continue;
+      if (retired_only && !(retired || !s.region.killed && region_index(s.region) < 0)) continue;
+      found.push_back(s);
+    end
+    if (found.size() == 0) return null;
+    return found[rnd_range(0, found.size() - 1)];
+  endfunction
+
+  // A region that the rollback offered in this cycle removes.
+  function automatic bit killed_by(plan_region r);
+    if (!offer_rollback || offer_rollback_plan == null) return 0;
+    return r.inst >= offer_rollback_plan.inst;
+  endfunction
+
+  function automatic int region_index(plan_region r);
+    foreach (regions[i]) if (regions[i] == r) return i;
+    return -1;
+  endfunction
+
+  function automatic plan_load pick_load(int p);
+    plan_load    l;
+    plan_region  r = null;
+    plan_store   s;
+    logic [7:0]  frontier;
+    logic [7:0]  pos;
+    int          pick;
+    bit          hoist;
+
+    // replays first
+    foreach (reissue[p][i]) begin
+      l = reissue[p][i];
+      if (l.ready_at > edge_index || l.region.doomed || killed_by(l.region)) continue;
+      reissue[p].delete(i);
+      l.req.bundle = next_load_bundle();
+      return l;
+    end
+    if (engine_drain || !chance(k_load_pct)) return null;
+
+    // region and load position
+    frontier = address_frontier();
+    hoist = chance(k_hoist_pct);
+    for (int i = regions.size() - 1; i >= 0; i--) begin
+      plan_region c = regions[i];
+      if (c.retire_offered || c.doomed || killed_by(c)) continue;
+      if (c.addr_left() == 0 && i != regions.size() - 1) continue;
+      if (!hoist && !c.safe && distance(frontier, c.first) > c.size) continue;
+      r = c;
+      break;
+    end
+    if (r == null) return null;
+    // records are kept for the reissues of the oldest region, which younger loads must never starve
+    if (r != regions[0] && model.records_busy(p) >= RECORDS - 8) return null;
+    if (r.safe) pos = r.first;
+    else if (hoist) pos = seq_add(r.first, rnd_range(0, r.size));
+    else pos = seq_add(r.first, rnd_range(0, distance(frontier, r.first)));
+    while (distance(pos, free_now) > SLOTS) pos = seq_add(pos, -1);
+
+    l = new;
+    l.region = r;
+    l.req.pos = pos;
+    l.req.region = r.id;
+    l.req.bundle = next_load_bundle();
+    pick = rnd_range(0, 99);
+    if (k_workload) begin
+      // the sustained workload forwards or reads the cache; conflicts are left to the other runs
+      s = pick < 45 ? recent_older(pos, 0, 24) : null;
+      if (s != null) begin
+        l.req.addr = s.addr;
+        l.req.mask = sub_mask(s.mask);
+      end else begin
+        l.req.addr = {tags[rnd() % 4], 1'b1, 8'(rnd())};
+        l.req.mask = chance(50) ? 8'hff : rnd_mask();
+      end
+    end else begin
+      s = pick < 35 ? recent_older(pos, 0, 48) : null;
+      if (s != null) begin
+        l.req.addr = chance(85) ? s.addr : {tags[rnd_range(0, 2)], s.addr[11:3]};
+        l.req.mask = chance(60) ? sub_mask(s.mask) : rnd_mask();
+      end else if (pick < 85) begin
+        l.req.addr = word(tags[rnd_range(0, 2)], rnd_range(3, 5), rnd_range(0, 7));
+        l.req.mask = rnd_mask();
+      end else begin
+        l.req.addr = {tags[0], 1'b1, 8'(rnd())};
+        l.req.mask = rnd_mask();
+      end
+    end
+    r.loads_out++;
+    return l;
+  endfunction
+
+  // Decide what the core offers in the coming cycle.
+  function automatic void engine_step();
+    plan_region rolled = null;
+    free_now = st_free_seq;
+
+    // rollback of a region that must be recovered, or one at random
+    if (!offer_rollback && regions.size() > 0) begin
+      foreach (regions[i]) if (rolled == null && regions[i].doomed) rolled = regions[i];
+      if (rolled == null && int'(rnd() % 1000) < k_rollback_permille) begin
+        plan_region c = regions[rnd_range(0, regions.size() - 1)];
+        if (!c.retire_offered) rolled = c;
+      end
+      if (rolled != null) begin
+        offer_rollback = 1;
+        offer_rollback_region = rolled.id;
+        offer_rollback_plan = rolled;
+      end
+    end
+
+    // retire of the oldest region once its work is done and its reports are out
+    if (!offer_retire && regions.size() > 0 && edge_index >= took_retire + (k_workload || chance(70) ? 2 : 1)) begin
+      plan_region x = regions[0];
+      if (!x.doomed && !x.retire_offered && !(offer_rollback && offer_rollback_plan == x) && x.complete() && edge_index >= x.last_addr_cycle + 5 &&
+          x.loads_out == 0 && !load_offered_for(x) && (regions.size() > 1 || x.addr_left() == 0)) begin
+        bit later_loads = 0;
+        for (int p = 0; p < 2; p++) foreach (reissue[p][i]) if (reissue[p][i].region == x) later_loads = 1;
+        if (!later_loads) begin
+          offer_retire = 1;
+          offer_retire_end = x.end_seq();
+          offer_retire_plan = x;
+          x.retire_offered = 1;
+        end
+      end
+    end
+
+    // open the next region before the youngest runs out of stores
+    if (!offer_open && !offer_rollback && !engine_drain && regions.size() < 4 &&
+        (regions.size() == 0 || regions[regions.size() - 1].addr_left() <= k_open_margin)) begin
+      offer_open_plan = plan_new_region(core_next_first);
+      offer_open = 1;
+      offer_open_seq = core_next_first;
+    end
+
+    // store halves
+    if (!offer_sa && chance(k_store_pct)) begin
+      plan_store s = pick_address();
+      if (s != null) begin
+        offer_sa = 1;
+        offer_sa_req = '{seq: s.seq, addr: s.addr, mask: s.mask, region: s.region.id, bundle: s.bundle};
+        offer_sa_plan = s;
+      end
+    end
+    if (!offer_sd && chance(k_store_pct)) begin
+      plan_store s = pick_data();
+      if (s != null) begin
+        offer_sd = 1;
+        offer_sd_req = '{seq: s.seq, data: s.data};
+        offer_sd_plan = s;
+      end
+    end
+
+    // loads
+    for (int p = 0; p < 2; p++) begin
+      plan_load l;
+      if (offer_ld[p]) continue;
+      l = pick_load(p);
+      if (l == null) continue;
+      offer_ld[p] = 1;
+      offer_ld_req[p] = l.req;
+      offer_ld_plan[p] = l;
+    end
+
+    // line-write back-pressure
+    if (lw_low_left > 0) begin
+      lw_low_left--;
+      lw_ready_drive = 0;
+    end else if (chance(k_lw_low_pct)) begin
+      lw_low_left = rnd_range(0, k_lw_burst - 1);
+      lw_ready_drive = 0;
+    end else lw_ready_drive = 1;
+  endfunction
+
+  task automatic engine_start();
+    engine_clear();
+    engine_on = 1;
+    last_progress = edge_index;
+    engine_step();
+  endtask
+
+  // Stop new work, finish the open regions and wait until every store is freed.
+  task automatic engine_finish(int limit = 3000);
+    int start = edge_index;
+    engine_drain = 1;
+    k_lw_low_pct = 0;
+    while ((regions.size() > 0 || offer_retire || offer_ld[0] || offer_ld[1]) && edge_index - start < limit) tick();
+    engine_on = 0;
+    lw_ready_drive = 1;
+    settle();
+    wait_free(core_next_first, limit);
+  endtask
+
+  task automatic wait_free(logic [7:0] seq, int limit = 2000);
+    int start = edge_index;
+    while (st_free_seq != seq && edge_index - start < limit) tick();
+    if (st_free_seq != seq) bench_fail($sformatf("st_free_seq stays at %0d, expected %0d", st_free_seq, seq));
+    ticks(4);
+  endtask
+
+  // DIRECTED STIMULUS
+
+  function automatic void offer_load(int p, logic [47:3] addr, logic [7:0] mask, logic [7:0] pos, logic [1:0] region,
+                                     logic [27:0] bundle);
+    if (offer_ld[p]) bench_fail($sformatf("test: ld%0d offered twice", p));
+    offer_ld[p] = 1;
+    offer_ld_req[p] = '{addr: addr, mask: mask, pos: pos, region: region, bundle: bundle};
+  endfunction
+
+  function automatic void offer_address(logic [7:0] seq, logic [47:3] addr, logic [7:0] mask, logic [1:0] region,
+                                        logic [27:0] bundle);
+    offer_sa = 1;
+    offer_sa_req = '{seq: seq, addr: addr, mask: mask, region: region, bundle: bundle};
+    dir_addr_sent[seq] = 1;
+  endfunction
+
+  function automatic void offer_data(logic [7:0] seq, logic [63:0] data);
+    offer_sd = 1;
+    offer_sd_req = '{seq: seq, data: data};
+    dir_data_sent[seq] = 1;
+  endfunction
+
+  task automatic store(logic [7:0] seq, logic [47:3] addr, logic [7:0] mask, logic [1:0] region, logic [63:0] data,
+                       logic [27:0] bundle);
+    offer_address(seq, addr, mask, region, bundle);
+    offer_data(seq, data);
+    tick();
+  endtask
+
+  task automatic open_region(logic [7:0] first, output logic [1:0] id);
+    offer_open = 1;
+    offer_open_seq = first;
+    settle();
+    id = dir_next_id;
+    dir_next_id = dir_next_id + 2'd1;
+  endtask
+
+  task automatic retire_region(logic [7:0] end_seq);
+    offer_retire = 1;
+    offer_retire_end = end_seq;
+    settle();
+    tick();
+  endtask
+
+  task automatic rollback_region(logic [1:0] id);
+    offer_rollback = 1;
+    offer_rollback_region = id;
+    tick();
+    dir_next_id = id;
+  endtask
+
+  // Load on one port, wait for the handshake and state the response the test expects.
+  task automatic load_expect(int p, logic [47:3] addr, logic [7:0] mask, logic [7:0] pos, logic [1:0] region,
+                             logic [1:0] outcome, logic [2:0] cause, logic [63:0] data = '0);
+    offer_load(p, addr, mask, pos, region, next_load_bundle());
+    settle();
+    expect_resp(p, took_ld[p] + 4, outcome, cause, outcome == OUTCOME_FORWARD ? byte_select(data, mask) : '0);
+  endtask
+
+  // Send the halves that are still missing in [from, to), to words that nothing else uses.
+  task automatic fill_stores(logic [7:0] from, logic [7:0] to, logic [1:0] region);
+    for (logic [7:0] s = from; s != to; s = seq_add(s, 1)) begin
+      if (!dir_addr_sent[s]) offer_address(s, word(36'hf_0000_0001, 63, s % 8), 8'hff, region, next_store_bundle());
+      if (!dir_data_sent[s]) offer_data(s, store_data(store_serial));
+      if (offer_sa || offer_sd) tick();
+    end
+  endtask
+
+  function automatic void forget_stores(logic [7:0] from, int count);
+    for (int i = 0; i < count; i++) begin
+      dir_addr_sent[seq_add(from, i)] = 0;
+      dir_data_sent[seq_add(from, i)] = 0;
+    end
+  endfunction
+
+  // FORWARDING AND REPLAY
+  task automatic test_forward();
+    logic [35:0] tag = 36'h1_2345_6789;
+    logic [35:0] other = tag ^ 36'h0_0010_0000;
+    logic [47:3] w1 = word(tag, 5, 2);
+    logic [47:3] w1_other = word(other, 5, 2);
+    logic [47:3] w3 = word(tag, 7, 0);
+    logic [47:3] w4 = word(tag, 9, 1);
+    logic [63:0] d0 = store_data(1000);
+    logic [63:0] d1 = store_data(1001);
+    logic [63:0] d2 = store_data(1002);
+    logic [63:0] d3 = store_data(1003);
+    logic [63:0] d4 = store_data(1004);
+    logic [1:0]  r0;
+    logic [1:0]  r1;
+
+    // full cover, both ports on one slot in one cycle
+    open_region(0, r0);
+    store(0, w1, 8'hff, r0, d0, next_store_bundle());
+    offer_load(0, w1, 8'h0f, 1, r0, next_load_bundle());
+    offer_load(1, w1, 8'hff, 1, r0, next_load_bundle());
+    tick();
+    expect_resp(0, took_ld[0] + 4, OUTCOME_FORWARD, 0, byte_select(d0, 8'h0f));
+    expect_resp(1, took_ld[1] + 4, OUTCOME_FORWARD, 0, d0);
+
+    // data not present in the own region, then the data half and a load in one cycle
+    offer_address(1, w1, 8'hf0, r0, next_store_bundle());
+    tick();
+    load_expect(0, w1, 8'hf0, 2, r0, OUTCOME_REPLAY, {1'b1, CAUSE_NOT_PRESENT});
+    offer_data(1, d1);
+    offer_load(1, w1, 8'hf0, 2, r0, next_load_bundle());
+    tick();
+    expect_resp(1, took_ld[1] + 4, OUTCOME_FORWARD, 0, byte_select(d1, 8'hf0));
+
+    // the youngest overlapping store decides: partial cover in the own region never clears
+    repeat (3) begin
+      load_expect(0, w1, 8'hff, 2, r0, OUTCOME_REPLAY, {1'b1, CAUSE_PARTIAL});
+      ticks(3);
+    end
+    load_expect(0, w1, 8'h0f, 2, r0, OUTCOME_FORWARD, 0, d0);
+    load_expect(1, w1_other, 8'h0f, 2, r0, OUTCOME_REPLAY, {1'b1, CAUSE_TAG});
+    load_expect(1, w1_other, 8'h0f, 2, r0, OUTCOME_REPLAY, {1'b1, CAUSE_TAG});
+    load_expect(0, w1, 8'hff, 0, r0, OUTCOME_CACHE, 0);
+    load_expect(1, w1, 8'hff, 1, r0, OUTCOME_FORWARD, 0, d0);
+    ticks(6);
+
+    // the core rolls the region back and runs it again
+    rollback_region(r0);
+    forget_stores(0, 2);
+    open_region(0, r0);
+    store(0, w1, 8'h0f, r0, d2, next_store_bundle());
+    offer_address(1, w3, 8'hff, r0, next_store_bundle());
+    tick();
+    load_expect(0, w1, 8'hff, 1, r0, OUTCOME_REPLAY, {1'b1, CAUSE_PARTIAL});
+
+    // replays against an older region
+    open_region(2, r1);
+    load_expect(0, w1, 8'hff, 2, r1, OUTCOME_REPLAY, {1'b0, CAUSE_PARTIAL});
+    load_expect(1, w3, 8'h0f, 2, r1, OUTCOME_REPLAY, {1'b0, CAUSE_NOT_PRESENT});
+    load_expect(0, w1_other, 8'h0f, 2, r1, OUTCOME_REPLAY, {1'b0, CAUSE_TAG});
+    load_expect(1, w1, 8'h0f, 2, r1, OUTCOME_FORWARD, 0, d2);
+    offer_data(1, d3);
+    tick();
+    load_expect(1, w3, 8'h0f, 2, r1, OUTCOME_FORWARD, 0, d3);
+
+    // data not present in the own region clears when the data half arrives
+    offer_address(2, w4, 8'hff, r1, next_store_bundle());
+    tick();
+    load_expect(1, w4, 8'hff, 3, r1, OUTCOME_REPLAY, {1'b1, CAUSE_NOT_PRESENT});
+    ticks(2);
+    offer_data(2, d4);
+    tick();
+    load_expect(1, w4, 8'hff, 3, r1, OUTCOME_FORWARD, 0, d4);
+
+    // partial cover and page tag against an older region clear once its stores commit
+    ticks(4);
+    retire_region(2);
+    wait_free(2);
+    load_expect(0, w1, 8'hff, 2, r1, OUTCOME_CACHE, 0);
+    load_expect(1, w1_other, 8'h0f, 2, r1, OUTCOME_CACHE, 0);
+
+    // a load at the region boundary sees the whole region
+    load_expect(0, w4, 8'h3c, 3, r1, OUTCOME_FORWARD, 0, d4);
+    ticks(6);
+    retire_region(3);
+    wait_free(3);
+  endtask
+
+  // INVERSIONS
+
+  // Load at u and the store address half at u + gap, on one word.
+  task automatic meet(int gap, int p);
+    logic [47:3] w = word(36'h2_0000_0000 + 36'(inv_seq), 10, inv_seq % 8);
+    logic [63:0] d = store_data(2000 + inv_seq);
+    logic [27:0] sb = next_store_bundle();
+    logic [27:0] lb = next_load_bundle();
+    logic [7:0]  s = inv_seq++;
+    int          u;
+    int          t;
+    offer_data(s, d);
+    tick();
+    if (gap < 0) begin
+      offer_address(s, w, 8'hff, inv_r0, sb);
+      ticks(-gap);
+    end
+    offer_load(p, w, 8'hff, 40, inv_r0, lb);
+    if (gap == 0) offer_address(s, w, 8'hff, inv_r0, sb);
+    settle();
+    u = took_ld[p];
+    if (gap > 0) begin
+      ticks(gap - 1 - (edge_index - 1 - u));
+      offer_address(s, w, 8'hff, inv_r0, sb);
+      tick();
+    end
+    t = took_sa;
+    if (gap <= 0) begin
+      expect_resp(p, u + 4, OUTCOME_FORWARD, 0, d);
+      expect_no_inv(t + 4);
+    end else begin
+      expect_resp(p, u + 4, OUTCOME_CACHE, 0);
+      expect_inv(t + 4, sb, lb, inv_r0, p);
+    end
+    ticks(6);
+  endtask
+
+  // Loads that stream on one port every cycle, to words that no store uses.
+
+  task automatic stream_tick();
+    if (stream_on && !offer_ld[stream_port]) begin
+      logic [47:3] w = word(36'h3_0000_0000 + 36'(stream_count), 40 + stream_count % 16, stream_count % 8);
+      offer_load(stream_port, w, 8'hff, stream_pos, stream_region, next_load_bundle());
+      stream_count++;
+    end
+    tick();
+    if (stream_on && took_ld[stream_port] == edge_index - 1) begin
+      stream_word[took_ld[stream_port]] = offer_ld_req[stream_port].addr;
+      stream_bundle[took_ld[stream_port]] = offer_ld_req[stream_port].bundle;
+    end
+  endtask
+
+  task automatic test_inversion();
+    logic [1:0]  r1;
+    logic [1:0]  r2;
+    logic [35:0] tag = 36'h2_5555_0000;
+    logic [47:3] w;
+    logic [47:3] w_other;
+    logic [27:0] sb;
+    logic [27:0] lb;
+    logic [27:0] lb2;
+    int          u;
+    int          t;
+    int          first_stream;
+
+    open_region(0, inv_r0);
+    inv_seq = 0;
+
+    // the meeting rules, a store address before, with, and after a load
+    meet(-1, 0);
+    meet(0, 0);
+    meet(0, 1);
+    meet(1, 0);
+    meet(1, 1);
+    meet(2, 0);
+    meet(3, 1);
+    meet(5, 0);
+
+    // the load read an older version: s8 forwarded, s10 arrives late
+    w = word(tag, 12, 0);
+    store(8, w, 8'hff, inv_r0, store_data(2100), next_store_bundle());
+    offer_data(10, store_data(2101));
+    tick();
+    load_expect(0, w, 8'h0f, 40, inv_r0, OUTCOME_FORWARD, 0, store_data(2100));
+    lb = offer_ld_req[0].bundle;
+    ticks(3);
+    sb = next_store_bundle();
+    offer_address(10, w, 8'h01, inv_r0, sb);
+    tick();
+    expect_inv(took_sa + 4, sb, lb, inv_r0, 0);
+    ticks(6);
+
+    // the load read a younger version: s12 forwarded, the older s11 arrives late
+    w = word(tag, 13, 1);
+    store(12, w, 8'hff, inv_r0, store_data(2102), next_store_bundle());
+    offer_data(11, store_data(2103));
+    tick();
+    load_expect(1, w, 8'hff, 40, inv_r0, OUTCOME_FORWARD, 0, store_data(2102));
+    ticks(3);
+    offer_address(11, w, 8'hff, inv_r0, next_store_bundle());
+    tick();
+    expect_no_inv(took_sa + 4);
+    ticks(6);
+
+    // the record keeps page tag bits [19:12] only
+    w = word(tag, 14, 2);
+    w_other = word(tag ^ 36'h0_1000_0000, 14, 2);
+    load_expect(0, w, 8'hff, 40, inv_r0, OUTCOME_CACHE, 0);
+    lb = offer_ld_req[0].bundle;
+    offer_data(13, store_data(2104));
+    tick();
+    sb = next_store_bundle();
+    offer_address(13, w_other, 8'hff, inv_r0, sb);
+    tick();
+    expect_inv(took_sa + 4, sb, lb, inv_r0, 0);
+    ticks(6);
+    w = word(tag, 15, 3);
+    w_other = word(tag ^ 36'h0_0000_0010, 15, 3);
+    load_expect(0, w, 8'hff, 40, inv_r0, OUTCOME_CACHE, 0);
+    offer_data(14, store_data(2105));
+    tick();
+    offer_address(14, w_other, 8'hff, inv_r0, next_store_bundle());
+    tick();
+    expect_no_inv(took_sa + 4);
+    ticks(6);
+
+    // bytes that do not overlap
+    w = word(tag, 16, 4);
+    load_expect(1, w, 8'h0f, 40, inv_r0, OUTCOME_CACHE, 0);
+    offer_data(15, store_data(2106));
+    tick();
+    offer_address(15, w, 8'hf0, inv_r0, next_store_bundle());
+    tick();
+    expect_no_inv(took_sa + 4);
+    ticks(6);
+
+    // hits on both ports of one region: port 0 is reported
+    w = word(tag, 17, 5);
+    load_expect(1, w, 8'hff, 40, inv_r0, OUTCOME_CACHE, 0);
+    load_expect(0, w, 8'h80, 40, inv_r0, OUTCOME_CACHE, 0);
+    lb = offer_ld_req[0].bundle;
+    offer_data(16, store_data(2107));
+    tick();
+    sb = next_store_bundle();
+    offer_address(16, w, 8'hff, inv_r0, sb);
+    tick();
+    expect_inv(took_sa + 4, sb, lb, inv_r0, 0);
+    ticks(6);
+
+    // two hits on one port and region: either may be reported
+    w = word(tag, 18, 6);
+    load_expect(1, w, 8'h0f, 40, inv_r0, OUTCOME_CACHE, 0);
+    lb = offer_ld_req[1].bundle;
+    load_expect(1, w, 8'hf0, 40, inv_r0, OUTCOME_CACHE, 0);
+    lb2 = offer_ld_req[1].bundle;
+    offer_data(17, store_data(2108));
+    tick();
+    sb = next_store_bundle();
+    offer_address(17, w, 8'hff, inv_r0, sb);
+    tick();
+    want_inv_mode[took_sa + 4] = 3;
+    want_inv[took_sa + 4] = '{store_bundle: sb, load_bundle: lb, region: inv_r0, port: 1};
+    want_inv_loads[took_sa + 4].push_back(lb);
+    want_inv_loads[took_sa + 4].push_back(lb2);
+    ticks(6);
+
+    // hits in two regions: the oldest region is reported, even from port 1
+    open_region(40, r1);
+    w = word(tag, 19, 7);
+    load_expect(0, w, 8'hff, 45, r1, OUTCOME_CACHE, 0);
+    load_expect(1, w, 8'hff, 40, inv_r0, OUTCOME_CACHE, 0);
+    lb = offer_ld_req[1].bundle;
+    offer_data(18, store_data(2109));
+    tick();
+    sb = next_store_bundle();
+    offer_address(18, w, 8'hff, inv_r0, sb);
+    tick();
+    expect_inv(took_sa + 4, sb, lb, inv_r0, 1);
+    ticks(6);
+
+    // a rollback of the hit region within four cycles removes the report
+    w = word(tag, 20, 0);
+    load_expect(0, w, 8'hff, 45, r1, OUTCOME_CACHE, 0);
+    offer_data(19, store_data(2110));
+    tick();
+    offer_address(19, w, 8'hff, inv_r0, next_store_bundle());
+    tick();
+    t = took_sa;
+    expect_no_inv(t + 4);
+    ticks(2);
+    rollback_region(r1);
+    ticks(4);
+
+    // every region so far was named by a report, so the core rolls them back
+    rollback_region(inv_r0);
+    forget_stores(0, 70);
+    ticks(2);
+
+    // a commit of the version read, between the load and the late store (R1)
+    open_region(0, r1);
+    w = word(tag, 21, 1);
+    store(0, w, 8'hff, r1, store_data(2111), next_store_bundle());
+    fill_stores(1, 10, r1);
+    open_region(10, r2);
+    load_expect(0, w, 8'hff, 25, r2, OUTCOME_FORWARD, 0, store_data(2111));
+    lb = offer_ld_req[0].bundle;
+    offer_data(15, store_data(2112));
+    tick();
+    ticks(4);
+    retire_region(10);
+    wait_free(10);
+    sb = next_store_bundle();
+    offer_address(15, w, 8'h18, r2, sb);
+    tick();
+    expect_inv(took_sa + 4, sb, lb, r2, 0);
+    ticks(6);
+
+    // inversion reads in consecutive cycles under a load in every cycle on port 0 (R11)
+    for (int i = 0; i < 4; i++) begin
+      offer_data(8'(16 + i), store_data(2120 + i));
+      tick();
+    end
+    stream_port = 0;
+    stream_pos = 30;
+    stream_region = r2;
+    stream_count = 0;
+    stream_on = 1;
+    repeat (6) stream_tick();
+    first_stream = edge_index - 6;
+    for (int i = 0; i < 3; i++) begin
+      int at = first_stream + 1 + i;
+      while (!stream_word.exists(at)) at++;
+      sb = next_store_bundle();
+      offer_address(8'(16 + i), stream_word[at], 8'hff, r2, sb);
+      stream_tick();
+      expect_inv(took_sa + 4, sb, stream_bundle[at], r2, 0);
+    end
+    repeat (8) stream_tick();
+
+    // the recovery data written while reads were in progress is still there
+    t = took_sa;
+    begin
+      int hits = 0;
+      for (int at = t - 3; at <= t + 3 && hits < 1; at++) begin
+        if (!stream_word.exists(at)) continue;
+        sb = next_store_bundle();
+        offer_address(19, stream_word[at], 8'hff, r2, sb);
+        stream_tick();
+        expect_inv(took_sa + 4, sb, stream_bundle[at], r2, 0);
+        hits++;
+      end
+    end
+    repeat (6) stream_tick();
+    stream_on = 0;
+    settle();
+    ticks(6);
+    rollback_region(r2);
+    ticks(6);
+  endtask
+
+  // ROLLBACK
+  task automatic test_rollback();
+    logic [1:0]  ra;
+    logic [1:0]  rb;
+    logic [1:0]  rc;
+    logic [1:0]  rd;
+    logic [35:0] tag = 36'h4_0000_1111;
+    logic [47:3] w = word(tag, 30, 0);
+    logic [47:3] w2 = word(tag, 31, 1);
+    int          k;
+
+    // rollbacks in mid-traffic
+    k_region_min = 4;
+    k_region_max = 20;
+    k_load_pct = 90;
+    k_hoist_pct = 15;
+    k_shuffle_pct = 40;
+    k_store_pct = 80;
+    k_rollback_permille = 25;
+    k_lw_low_pct = 10;
+    k_lw_burst = 6;
+    k_open_margin = 6;
+    engine_start();
+    ticks(1500);
+    engine_finish();
+
+    // three regions open
+    dir_next_id = core_next_id;
+    begin
+      logic [7:0] base = core_next_first;
+      open_region(base, ra);
+      store(base, w, 8'hff, ra, store_data(3000), next_store_bundle());
+      open_region(seq_add(base, 1), rb);
+      store(seq_add(base, 1), w2, 8'hff, rb, store_data(3001), next_store_bundle());
+      open_region(seq_add(base, 2), rc);
+
+      // responses of loads accepted in the last four cycles before a rollback are removed
+      for (int i = 0; i < 5; i++) begin
+        offer_load(0, w, 8'hff, seq_add(base, 2), rc, next_load_bundle());
+        offer_load(1, w2, 8'hff, seq_add(base, 2), rc, next_load_bundle());
+        if (i == 4) begin
+          offer_rollback = 1;
+          offer_rollback_region = rc;
+          offer_address(seq_add(base, 2), w, 8'h01, rc, next_store_bundle());
+          offer_data(seq_add(base, 2), store_data(3002));
+        end
+        tick();
+        if (i == 0) begin
+          expect_resp(0, took_ld[0] + 4, OUTCOME_FORWARD, 0, store_data(3000));
+          expect_resp(1, took_ld[1] + 4, OUTCOME_FORWARD, 0, store_data(3001));
+        end else begin
+          expect_no_resp(0, took_ld[0] + 4);
+          expect_no_resp(1, took_ld[1] + 4);
+        end
+      end
+      dir_next_id = rc;
+
+      // the half accepted with the rollback was removed
+      open_region(seq_add(base, 2), rc);
+      load_expect(0, w, 8'hff, seq_add(base, 3), rc, OUTCOME_FORWARD, 0, store_data(3000));
+      store(seq_add(base, 2), w, 8'h0f, rc, store_data(3003), next_store_bundle());
+      load_expect(1, w, 8'hff, seq_add(base, 3), rc, OUTCOME_REPLAY, {1'b1, CAUSE_PARTIAL});
+      ticks(4);
+
+      // a rollback removes a store check in flight
+      load_expect(0, w2, 8'hff, seq_add(base, 10), rc, OUTCOME_FORWARD, 0, store_data(3001));
+      offer_data(seq_add(base, 3), store_data(3004));
+      tick();
+      offer_address(seq_add(base, 3), w2, 8'hff, rc, next_store_bundle());
+      tick();
+      expect_no_inv(took_sa + 4);
+      ticks(2);
+      offer_rollback = 1;
+      offer_rollback_region = rc;
+
+      // open and rollback in one cycle: the open takes the id rolled back
+      offer_open = 1;
+      offer_open_seq = seq_add(base, 2);
+      tick();
+      if (took_open != took_rollback) bench_fail("open and rollback were not accepted in one cycle");
+      dir_next_id = rc + 2'd1;
+      load_expect(1, w, 8'hff, seq_add(base, 2), rc, OUTCOME_FORWARD, 0, store_data(3000));
+      load_expect(0, w, 8'hff, seq_add(base, 3), rc, OUTCOME_FORWARD, 0, store_data(3000));
+      ticks(4);
+
+      // a rollback naming a region that is not open does nothing
+      offer_rollback = 1;
+      offer_rollback_region = rc + 2'd1;
+      tick();
+      load_expect(0, w2, 8'hff, seq_add(base, 2), rc, OUTCOME_FORWARD, 0, store_data(3001));
+      ticks(4);
+
+      // retire, rollback and open offered in one cycle with four regions open: the retire goes first,
+      // then the rollback, and the open waits for the cycle after, because open ready follows the
+      // count at the start of the cycle
+      open_region(seq_add(base, 3), rd);
+      offer_retire = 1;
+      offer_retire_end = seq_add(base, 1);
+      while (!(rg_retire_ready && rg_retire_valid) && offer_retire) tick();
+      if (offer_retire) begin
+        offer_rollback = 1;
+        offer_rollback_region = rc;
+        offer_open = 1;
+        offer_open_seq = seq_add(base, 2);
+        tick();
+        if (took_retire != took_rollback) bench_fail("retire and rollback were not accepted in one cycle");
+        if (took_open == took_rollback) bench_fail("open accepted in a cycle that started with four regions open");
+        settle();
+        if (took_open != took_rollback + 1) bench_fail("open not accepted in the cycle after the retire and rollback");
+      end else bench_fail("retire was accepted before the test could pair it with a rollback");
+      dir_next_id = rc + 2'd1;
+      store(seq_add(base, 2), w, 8'hf0, rc, store_data(3005), next_store_bundle());
+      load_expect(0, w, 8'hf0, seq_add(base, 3), rc, OUTCOME_FORWARD, 0, store_data(3005));
+      ticks(6);
+
+      // roll back everything that is open
+      rollback_region(rb);
+      ticks(2);
+      dir_next_id = rb;
+      open_region(seq_add(base, 1), rb);
+      store(seq_add(base, 1), w2, 8'hff, rb, store_data(3006), next_store_bundle());
+      load_expect(1, w2, 8'hff, seq_add(base, 2), rb, OUTCOME_FORWARD, 0, store_data(3006));
+      ticks(6);
+      retire_region(seq_add(base, 2));
+      wait_free(seq_add(base, 2));
+    end
+  endtask
+
+  // RETIRE
+  task automatic test_retire();
+    logic [1:0]  ra;
+    logic [1:0]  rb;
+    logic [35:0] tag = 36'h5_0000_2222;
+    logic [47:3] w = word(tag, 40, 0);
+    logic [27:0] sb;
+    logic [27:0] lb;
+    int          t;
+    int          u;
+    int          outstanding[int];
+    int          pending[$];
+
+    // retire next to a late store address of the region that hits no load (R6)
+    open_region(0, ra);
+    for (int i = 0; i < 5; i++) store(8'(i), word(tag, 41, i), 8'hff, ra, store_data(4000 + i), next_store_bundle());
+    load_expect(0, w, 8'hff, 6, ra, OUTCOME_CACHE, 0);
+    offer_data(5, store_data(4005));
+    tick();
+    ticks(2);
+    offer_address(5, word(tag, 41, 7), 8'hff, ra, next_store_bundle());
+    tick();
+    t = took_sa;
+    expect_no_inv(t + 4);
+    offer_retire = 1;
+    offer_retire_end = 6;
+    settle();
+    $display("retire after a late store address: store in cycle %0d, retire accepted in cycle %0d", t, took_retire);
+    if (took_retire < t + 4) bench_fail("retire accepted before the late store's check was done");
+
+    // a late store address that hits a load of the region holds its retire back for good
+    open_region(6, rb);
+    for (int i = 0; i < 4; i++) store(8'(6 + i), word(tag, 42, i), 8'hff, rb, store_data(4010 + i), next_store_bundle());
+    load_expect(0, word(tag, 42, 5), 8'hff, 11, rb, OUTCOME_CACHE, 0);
+    lb = offer_ld_req[0].bundle;
+    offer_data(10, store_data(4014));
+    tick();
+    ticks(2);
+    sb = next_store_bundle();
+    offer_address(10, word(tag, 42, 5), 8'hff, rb, sb);
+    tick();
+    t = took_sa;
+    expect_inv(t + 4, sb, lb, rb, 0);
+    offer_retire = 1;
+    offer_retire_end = 11;
+    ticks(24);
+    if (!offer_retire) bench_fail($sformatf("retire of a region named by an inversion report accepted in cycle %0d", took_retire));
+    rollback_region(rb);
+    offer_retire = 0;
+    forget_stores(6, 5);
+    ticks(2);
+
+    // retire next to a load of the region
+    open_region(6, rb);
+    store(6, word(tag, 42, 0), 8'hff, rb, store_data(4006), next_store_bundle());
+    ticks(6);
+    load_expect(1, word(tag, 42, 0), 8'hff, 7, rb, OUTCOME_FORWARD, 0, store_data(4006));
+    u = took_ld[1];
+    offer_retire = 1;
+    offer_retire_end = 7;
+    settle();
+    $display("retire after a load: load in cycle %0d, retire accepted in cycle %0d", u, took_retire);
+    wait_free(7);
+
+    // two retires with valid held across the first transfer: the second waits on its own checks
+    open_region(7, ra);
+    store(7, word(tag, 42, 1), 8'hff, ra, store_data(4007), next_store_bundle());
+    open_region(8, rb);
+    store(8, word(tag, 42, 2), 8'hff, rb, store_data(4008), next_store_bundle());
+    t = took_sa;
+    offer_retire = 1;
+    offer_retire_end = 8;
+    settle();
+    offer_retire = 1;
+    offer_retire_end = 9;
+    settle();
+    $display("back-to-back retires: store in cycle %0d, second retire accepted in cycle %0d", t, took_retire);
+    wait_free(9);
+
+    // A region of loads on one port with repeated replays (R3). ldp_ready drops while fewer than three records
+    // are free, so one region holds at most RECORDS - 2 records of a port, and every replay comes on top.
+    for (int round = 0; round < 2; round++) begin
+      logic [7:0] first = round == 0 ? 8'd9 : 8'd17;
+      int loads = RECORDS - 2;
+      int issued = 0;
+      int answered = 0;
+      int replays = 0;
+      int data_sent = 0;
+      int offered = -1;
+      int start;
+      open_region(first, ra);
+      for (int i = 0; i < 8; i++) begin
+        offer_address(seq_add(first, i), word(tag, 43 + round, i), 8'hff, ra, next_store_bundle());
+        tick();
+      end
+      outstanding.delete();
+      pending.delete();
+      start = edge_index;
+      while (answered < loads && edge_index - start < 2000) begin
+        int k;
+        if (!offer_ld[0]) begin
+          offered = -1;
+          if (pending.size() > 0 && edge_index % 3 == 0) offered = pending.pop_front();
+          else if (issued < loads) offered = issued++;
+          if (offered >= 0)
+            offer_load(0, offered < 8 ? word(tag, 43 + round, offered) : word(tag ^ 36'h1, 50 + offered / 8, offered % 8),
+                       8'hff, seq_add(first, 8), ra, next_load_bundle());
+        end
+        if (edge_index - start >= 150 && data_sent < 8) begin
+          offer_data(seq_add(first, data_sent), store_data(4100 + 8 * round + data_sent));
+          data_sent++;
+        end
+        tick();
+        k = edge_index - 1;
+        if (took_ld[0] == k) outstanding[k] = offered;
+        if (resp_seen[0] && outstanding.exists(k - 4)) begin
+          if (resp_last[0].outcome == OUTCOME_REPLAY) begin
+            pending.push_back(outstanding[k - 4]);
+            replays++;
+          end else answered++;
+          outstanding.delete(k - 4);
+        end
+      end
+      $display("region of %0d loads on ld0: %0d answered after %0d replays, in cycle %0d", loads, answered, replays, edge_index);
+      if (answered < loads) begin
+        bench_fail($sformatf("only %0d of %0d loads of one region completed on ld0", answered, loads));
+        finish_run("stuck region");
+      end
+      ticks(4);
+      if (round == 1) retire_region(seq_add(first, 8));
+      else begin
+        // With the records of the port held, loads of the next region wait until the retire frees them.
+        // Two may still pass while the registered ready catches up.
+        int blocked_taken = 0;
+        open_region(seq_add(first, 8), rb);
+        for (int i = 0; i < 12; i++) begin
+          if (!offer_ld[0]) offer_load(0, word(tag ^ 36'h2, 60, i % 8), 8'hff, seq_add(first, 8), rb, next_load_bundle());
+          tick();
+          if (took_ld[0] == edge_index - 1) blocked_taken++;
+        end
+        if (blocked_taken > 2) bench_fail($sformatf("ld0 took %0d loads with the port's records held", blocked_taken));
+        offer_retire = 1;
+        offer_retire_end = seq_add(first, 8);
+        settle();
+        if (took_ld[0] < took_retire) bench_fail("the waiting load was not accepted after the retire freed the records");
+        ticks(4);
+        rollback_region(rb);
+        ticks(2);
+      end
+    end
+    wait_free(25);
+  endtask
+
+  // COMMIT AND LINE WRITES
+  task automatic test_commit();
+    logic [1:0]  r;
+    logic [1:0]  rf;
+    logic [35:0] tag = 36'h6_0000_3333;
+    logic [7:0]  s;
+    logic [7:0]  base;
+    logic [7:0]  mask;
+    int          accepted_at;
+    int          load_cycle[2][$];
+
+    // merging, with younger bytes replacing older ones
+    open_region(0, r);
+    store(0, word(tag, 1, 0), 8'hff, r, store_data(5000), next_store_bundle());
+    store(1, word(tag, 1, 0), 8'h0f, r, store_data(5001), next_store_bundle());
+    store(2, word(tag, 1, 3), 8'h80, r, store_data(5002), next_store_bundle());
+    store(3, word(tag, 1, 0), 8'h01, r, store_data(5003), next_store_bundle());
+    store(4, word(tag, 2, 1), 8'hff, r, store_data(5004), next_store_bundle());
+    store(5, word(tag, 1, 5), 8'hff, r, store_data(5005), next_store_bundle());
+    store(6, word(tag, 1, 5), 8'hf0, r, store_data(5006), next_store_bundle());
+    ticks(4);
+    retire_region(7);
+    wait_free(7);
+
+    // a lone store followed only by loads (R2)
+    open_region(7, r);
+    store(7, word(tag, 3, 2), 8'h3c, r, store_data(5007), next_store_bundle());
+    ticks(4);
+    retire_region(8);
+    open_region(8, rf);
+    for (int i = 0; i < 30; i++) begin
+      offer_load(i % 2, word(tag, 4, i % 8), 8'hff, 8, rf, next_load_bundle());
+      tick();
+    end
+    settle();
+    wait_free(8);
+
+    // a full ring of stores to one line (R2); the last load is a whole ring younger than the first store
+    retire_region(8);
+    open_region(8, r);
+    for (int i = 0; i < SLOTS; i++) begin
+      s = seq_add(8, i);
+      mask = i == 0 ? 8'h80 : (i % 8 == 0 ? 8'h7f : rnd_mask());
+      offer_address(s, word(tag, 5, i % 8), mask, r, next_store_bundle());
+      offer_data(s, store_data(5100 + i));
+      if (i % 16 == 3) offer_load(i % 32 == 3, word(tag, 5, i % 8), rnd_mask(), s, r, next_load_bundle());
+      tick();
+    end
+    base = seq_add(8, SLOTS);
+    offer_load(0, word(tag, 5, 0), 8'h80, base, r, next_load_bundle());
+    settle();
+    expect_resp(0, took_ld[0] + 4, OUTCOME_FORWARD, 0, byte_select(store_data(5100), 8'h80));
+    ticks(4);
+    retire_region(base);
+    wait_free(base, 600);
+
+    // line-write back-pressure
+    open_region(base, r);
+    lw_ready_drive = 0;
+    for (int i = 0; i < 16; i++)
+      store(seq_add(base, i), word(tag, 6 + i / 4, i % 8), rnd_mask(), r, store_data(5300 + i), next_store_bundle());
+    ticks(4);
+    base = seq_add(base, 16);
+    retire_region(base);
+    ticks(40);
+    repeat (80) begin
+      lw_ready_drive = chance(50);
+      tick();
+    end
+    lw_ready_drive = 1;
+    wait_free(base);
+
+    // loads to a line in every cycle around its acceptance (R5)
+    open_region(base, r);
+    store(base, word(tag, 12, 4), 8'hff, r, store_data(5400), next_store_bundle());
+    ticks(4);
+    base = seq_add(base, 1);
+    open_region(base, rf);
+    lw_ready_drive = 0;
+    retire_region(base);
+    accepted_at = -1;
+    log_responses = 1;
+    for (int i = 0; i < 40; i++) begin
+      offer_load(0, word(tag, 12, 4), 8'hff, base, rf, next_load_bundle());
+      offer_load(1, word(tag, 12, 4), 8'h0f, base, rf, next_load_bundle());
+      if (i == 12) lw_ready_drive = 1;
+      tick();
+      for (int p = 0; p < 2; p++) if (took_ld[p] == edge_index - 1) load_cycle[p].push_back(took_ld[p]);
+      if (fire_lw) accepted_at = edge_index - 1;
+    end
+    settle();
+    ticks(6);
+    if (accepted_at < 0) bench_fail("the line write was not accepted");
+    for (int p = 0; p < 2; p++) foreach (load_cycle[p][i]) begin
+      int u = load_cycle[p][i];
+      logic [1:0] want = u < accepted_at + LINE_HOLD ? OUTCOME_FORWARD : OUTCOME_CACHE;
+      if (!resp_log[p].exists(u + 4)) bench_fail($sformatf("ld%0d: no response logged for the load of cycle %0d", p, u));
+      else if (resp_log[p][u + 4].outcome != want)
+        bench_fail($sformatf("ld%0d: load of cycle %0d, line accepted in cycle %0d: outcome %0d", p, u, accepted_at,
+                             resp_log[p][u + 4].outcome));
+    end
+    $display("line accepted in cycle %0d, loads checked from cycle %0d to %0d", accepted_at, load_cycle[0][0],
+             load_cycle[0][load_cycle[0].size() - 1]);
+
+    // CTRL.MERGE = 0: every store is a line of its own
+    set_ctrl(32'h1);
+    for (int i = 0; i < 6; i++) store(seq_add(base, i), word(tag, 13, i % 4), 8'hff, rf, store_data(5500 + i), next_store_bundle());
+    ticks(4);
+    base = seq_add(base, 6);
+    retire_region(base);
+    wait_free(base);
+    set_ctrl(32'h3);
+  endtask
+
+  // RESETS IN MID-TRAFFIC
+  task automatic random_knobs();
+    k_region_min = 2;
+    k_region_max = 24;
+    k_load_pct = 85;
+    k_hoist_pct = 20;
+    k_shuffle_pct = 40;
+    k_store_pct = 85;
+    k_rollback_permille = 4;
+    k_lw_low_pct = 8;
+    k_lw_burst = 8;
+    k_open_margin = 4;
+  endtask
+
+  task automatic first_cycle_access();
+    logic [1:0] r;
+    if (!(ld0_ready && ld1_ready && st_addr_ready && st_data_ready && rg_open_ready && rg_rollback_ready))
+      bench_fail($sformatf("first cycle after core reset: readies ld %0d%0d st %0d%0d open %0d rollback %0d", ld0_ready, ld1_ready,
+                           st_addr_ready, st_data_ready, rg_open_ready, rg_rollback_ready));
+    offer_open = 1;
+    offer_open_seq = 0;
+    offer_load(0, word(36'h7_0000_0001, 1, 1), 8'hff, 0, 0, next_load_bundle());
+    offer_load(1, word(36'h7_0000_0001, 1, 2), 8'h0f, 0, 0, next_load_bundle());
+    tick();
+    if (took_open != edge_index - 1 || took_ld[0] != edge_index - 1 || took_ld[1] != edge_index - 1)
+      bench_fail("an access in the first cycle after core reset was not accepted");
+    expect_resp(0, took_ld[0] + 4, OUTCOME_CACHE, 0);
+    expect_resp(1, took_ld[1] + 4, OUTCOME_CACHE, 0);
+    store(0, word(36'h7_0000_0001, 1, 1), 8'hff, 0, store_data(6000), next_store_bundle());
+    if (took_sa != edge_index - 1 || took_sd != edge_index - 1) bench_fail("store halves after core reset were not accepted");
+    load_expect(0, word(36'h7_0000_0001, 1, 1), 8'hff, 1, 0, OUTCOME_FORWARD, 0, store_data(6000));
+    ticks(4);
+    retire_region(1);
+    wait_free(1);
+  endtask
+
+  task automatic test_core_reset();
+    random_knobs();
+    axi_background = 1;
+    fork
+      axi_traffic();
+    join_none
+    engine_start();
+    ticks(500);
+    lw_ready_drive = 0;
+    ticks(20);
+    core_reset(12);
+    first_cycle_access();
+    core_next_first = 1;
+    core_next_id = 1;
+    engine_start();
+    ticks(500);
+    core_reset(6);
+    first_cycle_access();
+    core_next_first = 1;
+    core_next_id = 1;
+    engine_start();
+    ticks(300);
+    engine_finish();
+    stop_axi_traffic();
+    counter_round(150);
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    random_knobs();
+    axi_idle = 0;
+    fork
+      begin
+        set_ctrl(32'h0);
+        repeat (100) axi_step();
+        s_axi_arvalid = 1;
+        s_axi_araddr = REG_STATUS;
+        s_axi_rready = 0;
+        do axi_step(); while (!fire_ar);
+        s_axi_arvalid = 0;
+        repeat (3) axi_step();
+        cfg_rst_n = 0;
+        model.cfg_pin(0, edge_index, next_cfg_edge());
+        repeat (10) axi_step();
+        @(negedge core_clk);
+        cfg_rst_n = 1;
+        model.cfg_pin(1, edge_index, next_cfg_edge());
+        repeat (2) axi_step();
+        s_axi_arvalid = 1;
+        s_axi_araddr = REG_CTRL;
+        s_axi_rready = 1;
+        axi_step();
+        if (!fire_ar) bench_fail("AXI read in the first cycle after configuration reset was not accepted");
+        s_axi_arvalid = 0;
+        axi_step();
+        if (!fire_r || r_data_last != CTRL_RESET) bench_fail($sformatf("CTRL after configuration reset reads %h", r_data_last));
+        s_axi_rready = 0;
+        repeat (50) axi_step();
+        axi_read_all();
+        axi_idle = 1;
+      end
+    join_none
+    engine_start();
+    ticks(900);
+    engine_finish();
+    while (!axi_idle) tick();
+    counter_round(150);
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [7:0]  unmapped[4] = '{8'h0c, 8'h30, 8'h40, 8'hfc};
+    logic [7:0]  read_only[5] = '{8'h00, 8'h08, 8'h10, 8'h2c, 8'h80};
+
+    axi_read(REG_ID, data, resp);
+    if (data != ID_VALUE || resp != RESP_OKAY) bench_fail($sformatf("ID reads %h resp %0d", data, resp));
+    axi_read_all();
+
+    // CTRL with byte strobes, in every order of AW and W
+    axi_write(REG_CTRL, 32'h0, 4'b0000, 0, 0, 0, resp);
+    axi_read(REG_CTRL, data, resp);
+    if (data != 32'h3) bench_fail($sformatf("CTRL reads %h after a write with no strobe", data));
+    axi_write(REG_CTRL, 32'h1, 4'b0001, 1, 3, 0, resp);
+    axi_read(REG_CTRL, data, resp);
+    if (data != 32'h1) bench_fail($sformatf("CTRL reads %h, expected 1", data));
+    axi_write(REG_CTRL, 32'h2, 4'b0010, 2, 4, 2, resp);
+    axi_read(REG_CTRL, data, resp, 3);
+    if (data != 32'h1) bench_fail($sformatf("CTRL reads %h after a write to byte 1", data));
+    axi_write(REG_CTRL, 32'hffff_ffff, 4'hf, 2, 0, 0, resp);
+    if (resp != RESP_OKAY) bench_fail("write to CTRL not OKAY");
+    axi_read(REG_CTRL, data, resp);
+    if (data != 32'h3) bench_fail($sformatf("CTRL reads %h after writing all ones", data));
+
+    // unmapped and read-only addresses
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] a = unmapped[i];
+      axi_read(a, data, resp);
+      if (resp != RESP_SLVERR || data != 0) bench_fail($sformatf("read of %h: resp %0d data %h", a, resp, data));
+    end
+    for (int i = 0; i < 5; i++) begin
+      logic [7:0] a = read_only[i];
+      axi_write(a, 32'h1234_5678, 4'hf, i % 3, 1, 0, resp);
+      if (resp != RESP_SLVERR) bench_fail($sformatf("write to %h: resp %0d", a, resp));
+    end
+    axi_read(REG_ID, data, resp);
+    if (data != ID_VALUE) bench_fail("ID changed after a write");
+
+    // counters against the model
+    random_knobs();
+    k_rollback_permille = 10;
+    k_lw_low_pct = 20;
+    axi_idle = 0;
+    fork
+      begin
+        repeat (150) axi_step();
+        for (int i = 0; i < 30; i++) axi_read(8'(4 * rnd_range(2, 11)), data, resp, rnd_range(0, 1));
+        axi_idle = 1;
+      end
+    join_none
+    engine_start();
+    ticks(400);
+    engine_finish();
+    while (!axi_idle) tick();
+    axi_read_all();
+
+    // COUNT = 0 holds the counters, CLEAR clears them, and a write to byte 0 alone does not clear
+    set_ctrl(32'h2);
+    engine_start();
+    ticks(200);
+    engine_finish();
+    axi_read_all();
+    axi_write(REG_CTRL, 32'h0000_0101, 4'b0001, 0, 0, 0, resp);
+    axi_read_all();
+    axi_write(REG_CTRL, 32'h0000_0103, 4'b0011, 1, 2, 0, resp);
+    axi_read_all();
+    engine_start();
+    ticks(200);
+    engine_finish();
+    axi_read_all();
+
+    // a write and a read of CTRL in one cycle
+    begin
+      logic [31:0] seen;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      s_axi_awaddr = REG_CTRL;
+      s_axi_wdata = 32'h1;
+      s_axi_wstrb = 4'b0001;
+      s_axi_bready = 1;
+      s_axi_arvalid = 1;
+      s_axi_araddr = REG_CTRL;
+      s_axi_rready = 1;
+      axi_step();
+      if (!(fire_aw && fire_w && fire_ar)) bench_fail("AXI write and read of CTRL were not accepted in one cycle");
+      {s_axi_awvalid, s_axi_wvalid, s_axi_arvalid} = 0;
+      axi_step();
+      seen = r_data_last;
+      if (!fire_r || !fire_b || (seen != 32'h1 && seen != 32'h3)) bench_fail($sformatf("CTRL reads %h during a write", seen));
+      {s_axi_bready, s_axi_rready} = 0;
+    end
+    ticks(20);
+    set_ctrl(32'h3);
+
+    // STATUS with a line write waiting
+    begin
+      logic [1:0] r;
+      logic [7:0] base = core_next_first;
+      dir_next_id = core_next_id;
+      open_region(base, r);
+      store(base, word(36'h8_0000_0001, 1, 0), 8'hff, r, store_data(7000), next_store_bundle());
+      lw_ready_drive = 0;
+      ticks(4);
+      retire_region(seq_add(base, 1));
+      ticks(20);
+      axi_read(REG_STATUS, data, resp);
+      if (!data[16]) bench_fail($sformatf("STATUS %h does not show the waiting line write", data));
+      lw_ready_drive = 1;
+      wait_free(seq_add(base, 1));
+      axi_read_all();
+    end
+  endtask
+
+  // A clear while the core is quiet makes every counter exact again, so a short burst after it reads back exactly.
+  task automatic counter_round(int cycles);
+    logic [1:0] resp;
+    axi_write(REG_CTRL, 32'h0000_0103, 4'b0011, 0, 0, 0, resp);
+    ticks(12);
+    engine_start();
+    ticks(cycles);
+    engine_finish();
+    axi_read_all();
+  endtask
+
+  // RANDOM AND WORKLOAD
+  task automatic test_random();
+    random_knobs();
+    k_rollback_permille = 6;
+    axi_background = 1;
+    fork
+      axi_traffic();
+    join_none
+    engine_start();
+    ticks(4000);
+    engine_finish();
+    stop_axi_traffic();
+    counter_round(200);
+  endtask
+
+  task automatic test_workload();
+    k_workload = 1;
+    k_region_min = 8;
+    k_region_max = 16;
+    k_load_pct = 100;
+    k_store_pct = 100;
+    k_data_lag = 2;
+    k_lw_low_pct = 2;
+    k_lw_burst = 1;
+    k_open_margin = 3;
+    engine_start();
+    ticks(200);
+    ops_from = edge_index;
+    ops_to = edge_index + 3000;
+    ticks(3000);
+    engine_finish();
+  endtask
+
+  // END OF RUN
+
+  task automatic finish_run(string why = "");
+    finishing = 1;
+    ticks(8);
+    model.finish_checks();
+    $display("summary: %s", model.summary());
+    if (ops_to > ops_from && ops_from >= 0) $display("FIGURE mem_ops_per_100_cycles %0d", ops_count * 100 / (ops_to - ops_from));
+    if (load_latency >= 0) $display("FIGURE load_latency_cycles %0d", load_latency);
+    if (inversion_latency >= 0) $display("FIGURE inversion_latency_cycles %0d", inversion_latency);
+    if (model.errors + bench_errors == 0 && why == "") $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d model errors, %0d test errors", why, model.errors, bench_errors);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = rng_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    repeat (4) void'(rnd());
+    for (int i = 0; i < 8; i++) begin
+      data_offset[i] = 8'(rnd());
+      data_flip[i] = 8'(rnd());
+    end
+    for (int i = 0; i < 4; i++) tags[i] = {4'(rnd()), rnd()};
+    tags[1] = tags[0] ^ 36'h0_1000_0000;
+    tags[2] = tags[0] ^ 36'h0_0000_0040;
+    clear_offers();
+    engine_clear();
+    @(negedge core_clk);
+    ticks(8);
+    cfg_rst_n = 1;
+    model.cfg_pin(1, edge_index, next_cfg_edge());
+    core_rst_n = 1;
+    model.core_pin(1, edge_index);
+    ticks(6);
+    last_progress = edge_index;
+
+    case (test_name)
+      "workload":   test_workload();
+      "forward":    test_forward();
+      "inversion":  test_inversion();
+      "rollback":   test_rollback();
+      "retire":     test_retire();
+      "commit":     test_commit();
+      "core_reset": test_core_reset();
+      "cfg_reset":  test_cfg_reset();
+      "registers":  test_registers();
+      "random":     test_random();
+      default: begin
+        bench_fail($sformatf("unknown test '%s'", test_name));
+        finish_run("no test");
+      end
+    endcase
+    ticks(10);
+    axi_read_all();
+    finish_run();
+  end
+
+endmodule
