@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the
 plan. Each fault below was shown with a failing case, and the plan was fixed before the RTL was
 written. The last column names the test or run that covers the fix. Faults found later, while the
-specification was written (N), and by a second review of the changed architecture (V), follow in the
-second table.
+specification was written (N), by a second review of the changed architecture (V) and by the first
+runs of the testbench (T), follow in the second table.
 
 .. list-table:: Faults in the plan
    :header-rows: 1
@@ -157,3 +157,19 @@ second table.
      - Open ready follows the count at the start of the cycle; the rule covers handshakes whose
        ready is high.
      - interface text; bench run ``test=rollback``
+   * - T1
+     - Region 3 retires while its stores are still held; a later region takes id 3 again, and its load
+       meets one of the retired stores with partial cover. The replay carried the own-region bit, so
+       the core would roll back a region whose conflict clears when the store commits.
+     - high
+     - The load pipeline clears the bit when the match lies further back from the load position than
+       the retire limit.
+     - bench runs ``test=core_reset`` and ``test=random``
+   * - T2
+     - Four regions open; the loads of the three younger ones hold all but two records of a port, and
+       a replayed load of the oldest region waits for a record that only the oldest region's retire
+       would free.
+     - high
+     - The core keeps eight records of each port free for the oldest region (interface, section Load
+       ready).
+     - bench runs ``test=workload`` and ``test=random``

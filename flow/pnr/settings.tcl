@@ -1,0 +1,60 @@
+# PATHS
+set design midships_stb
+set root_dir [file normalize [file join [file dirname [info script]] .. ..]]
+set pnr_dir [file join $root_dir flow pnr]
+set build_dir [file normalize $::env(PNR_BUILD)]
+set kit_dir [file normalize $::env(KIT_DIR)]
+set netlist [file normalize $::env(PNR_NETLIST)]
+set sdc_func [file normalize $::env(PNR_SDC)]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads [expr {min(8, $::env(THREADS))}]
+
+# LIBRARY
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set tap_master_pattern {^TAPCELL_ASAP7_75t_R$}
+set tie_low_pattern {^TIELOx1_ASAP7_75t_R$}
+set macro_masters {fakeregfile_128x64 fakeram7_64x28}
+
+# FLOORPLAN
+set target_utilization 0.48
+set aspect_ratio 1.6
+set die_margin_sites 20                ;# per side, west and east
+set die_margin_rows 6                  ;# per side, north and south
+set tap_distance 25                    ;# under the kit's 30 um rule
+
+# MACROS
+set macro_halo 1.08                    ;# hard keep-out on every side
+set hold_buffers_per_input 5
+set channel_density 0.5
+set west_middle_free 20.0              ;# free span of the west edge between the recovery macros
+set commit_inset_min 14.0              ;# east strip wide enough to get taps
+
+# PINS
+set pin_slot_tracks 4                  ;# one pin every fourth track of its layer
+set corner_keep 2.0
+
+# ROUTING LAYERS
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set reserved_layer M7
+set reserved_every 3                   ;# every third M7 track belongs to the chip
+set reserved_phase 0                   ;# track index modulo 3 that is reserved
+
+# POWER GRID
+set supply_voltage 0.70
+set ir_drop_share 0.02
+set logic_power_mw 30.0                ;# no power figure yet
+set macro_power_mw 1.5
+set hot_spot_factor 2.0
+set drop_split {rail 5.0 stack 2.0 mesh 7.0}   ;# mV
+set feed_spacing 50.0                  ;# chip feed points along each M9 strap
+set strap_pair_gap_min 1.0             ;# M9/M8 spacing at widths of 1 um and more
+set m8_pitch_factor 2
+
+# PLACEMENT
+set place_density 0.60
+set gpl_timing_driven 1
+set gpl_routability_driven 0

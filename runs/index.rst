@@ -1,0 +1,43 @@
+Runs
+====
+
+One row per run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) with the
+func SDC unless a row says otherwise; the macros have a typical-only view, so every timing figure is
+an estimate. Records of the runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - synthesis, enable multiplexers, SLOTS 128
+     - 94f0475
+     - synthesis
+     - met (ideal clocks)
+     - 0
+     - -21.7 (before repair)
+     - n/a
+     - n/a
+     - 77,181
+     - 8,652
+     - synthesis_field_gates.rst
+   * - synthesis, field clock gates, SLOTS 96
+     - 83d1f8f
+     - synthesis
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55,593
+     - 7,049
+     - synthesis_field_gates.rst
