@@ -54,6 +54,20 @@ module event_counters (
     increment[ROLLBACKS]  = 2'(rollback_accept);
   end
 
+  // Events are registered before they are added, which keeps the port inputs away from the 32-bit
+  // adders. A counter therefore shows an event one cycle after it.
+  logic [1:0] counted [8];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (rst) begin
+        counted[k] <= 2'd0;
+      end else begin
+        counted[k] <= count_enable ? increment[k] : 2'd0;
+      end
+    end
+  end
+
   // COUNTERS
   for (genvar k = 0; k < 8; k++) begin : g_counter
     logic [31:0] count;
@@ -61,8 +75,8 @@ module event_counters (
     always_ff @(posedge clk) begin
       if (rst || counter_clear) begin
         count <= '0;
-      end else if (count_enable) begin
-        count <= count + 32'(increment[k]);
+      end else begin
+        count <= count + 32'(counted[k]);
       end
     end
 
