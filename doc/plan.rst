@@ -237,3 +237,84 @@ lies above the planned 50,000 placed cells. We therefore set SLOTS to 96, the va
 range nearest that count. A SLOTS below 128 makes every ring distance a modulo-192 subtraction, and
 the 96 row includes that cost. The records (two ports of 64 with their comparators) are now the
 largest unit and do not scale with SLOTS, which is why the saving is small.
+
+Floorplan
+---------
+
+The outline follows from the floorplan netlist with the scan flops swapped in, at 48% starting
+utilization and a height of 1.6 times the width (flow/pnr/size_outline.tcl writes the arithmetic into
+flow/pnr/outline.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells, 11,033 flops as scan flops (+804.3 um2)
+     - 7,853.1 um2
+   * - macros (six fakeregfile_128x64, two fakeram7_64x28)
+     - 1,860.9 um2
+   * - core needed, (7,853.1 + 1,860.9) / 0.48
+     - 20,237.5 um2
+   * - core width, sqrt(20,237.5 / 1.6) snapped to the 0.054 um site
+     - 112.482 um (2,083 sites)
+   * - core height, 1.6 x width snapped to the 0.270 um row
+     - 180.090 um (667 rows)
+   * - die, with 1.08 um margins west and east and 1.62 um north and south
+     - 114.642 x 183.330 um
+
+The data flow sets the macro places:
+
+- Each load port's data and tag macros stand as a pair in a west corner (port 0 north-west, port 1
+  south-west), mirrored (MY) so that their pins, all on one edge on M4, face the logic. The
+  recovery macros sit north and south of the middle of the west edge, also mirrored, beside the
+  store check. The middle of the west edge stays free, because the load and store broadcasts leave
+  it east-west on M4 and M6.
+- The commit copies of data and tag stand near the middle of the east edge (R0, pins facing west),
+  with the line buffer between them and the ``lw_*`` pins.
+- Every macro pin edge has a channel kept free of logic for about five hold buffers per input,
+  since each macro input needs 50 ps of hold at every corner.
+- Pins: ``ld0_*`` in the north half of the west edge, ``ld1_*`` in the south half, the store,
+  region and inversion ports in the middle, all on M4 and M6; ``lw_*`` on the east edge on M4 and
+  M6; ``s_axi_*``, clocks and resets on the north edge on M5, with the clocks and resets in the
+  middle; scan on the south edge on M5. The flow writes the pin order for hand-off.
+- Signals route on M1 to M7. Every third M7 track across the whole die is blocked for the block's
+  shapes, so the chip's north-south buses can use it.
+
+Power grid
+----------
+
+M1 and M2 carry the followpins, and straps run on M8 and M9 only. Via stacks from the rails to the
+straps are drawn by script, one cut per level, so that their M7 part lies on a free track; no supply
+strap runs on M3 to M7. The budget is 14 mV per rail (2% of 0.70 V), shared as 5 mV along the rails,
+2 mV in a stack and 7 mV in the straps. The derivation, for an assumed 30 mW of logic and 1.5 mW per
+macro (flow/pnr/pdn.tcl prints it), is:
+
+- The M1 and M2 rails together give 27.9 ohm/um and carry 2.28 uA/um at twice the mean density, so
+  straps may lie at most 25.1 um apart, and rows fed from one side beside the regfiles reach 12.5 um.
+  We place seven M9 strap pairs at 17.75 um.
+- One M2-to-M9 stack is 80.7 ohm and carries 40.5 uA, 3.27 mV, so each crossing gets two stacks.
+- An M9 strap carries 8.57 mA; fed every 50 um by the chip, it needs 0.85 um for the drop and 1.01 um
+  to hold two stacks, so it is 1.04 um wide. A second pair crosses the recovery macros.
+- M8 pairs, 0.36 um wide every 35.6 um, tie the M9 straps sideways.
+
+A static analysis of this grid on the placed design (typical corner, default activity, macros at
+1.5 mW) read 1.59% on VDD and 1.69% on VSS, worst at the recovery macros. It is an estimate before
+the clock tree and with default activity; the sign-off drop comes from the workload's activity.
+
+Clocking
+--------
+
+core_clk (1,250 ps) and cfg_clk (2,500 ps, rising edges on core_clk's) enter on the north edge and
+are timed together; the AXI slave, CTRL and the cfg reset synchronizer are the only cfg_clk logic
+(56 flops). The clock tree carries 353 clock gates (one per slot, two per record, one for the line
+buffer). The SRAM clock pins are hung on the register tree after it is built, so that the macro
+inputs do not need a separate balance.
+
+Scan
+----
+
+Every flop is a scan flop (SDFHx2), swapped in at the floorplan and stitched by location after global
+placement into eight chains of 1,385 or 1,386 flops. The 56 cfg_clk flops head one chain, followed by
+one lockup latch (DLLx2) clocked by cfg_clk, so that chain crosses between the trees once. No chain
+ends on a synchronizer's first stage. The clock gates take their test enable from ``scan_en``.

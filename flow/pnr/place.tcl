@@ -52,4 +52,6 @@ foreach path [lrange [lsort -real -index 0 $paths] 0 9] {
   puts [format "TIMING %7.1f ps  %s -> %s" {*}$path]
 }
 
+# New buffers come without supplies.
+global_connect
 write_db $build_dir/3_place.odb

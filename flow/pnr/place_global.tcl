@@ -17,4 +17,8 @@ global_placement {*}$options
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
+# New buffers come without supplies.
+global_connect
 write_db $build_dir/3_place_global.odb
+
+source $pnr_dir/place_checks.tcl
