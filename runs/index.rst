@@ -41,3 +41,25 @@ an estimate. Records of the runs are beside this file.
      - 55,593
      - 7,049
      - synthesis_field_gates.rst
+   * - first bench runs on the RTL
+     - 35a2af9
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_first_runs.rst
+   * - first placement, timing-driven
+     - e4975cc
+     - detailed placement
+     - -30.9
+     - -0.073
+     - not measured
+     - not measured
+     - not measured
+     - 56,749
+     - 8,027
+     - placement_first.rst
