@@ -43,7 +43,7 @@ interface specification as the bench checks it.
    * - WNS / TNS, core_clk
      - -30.9 ps / -73.2 ps (6 endpoints)
    * - worst cfg_clk slack
-     - +553.0 ps (scan_in into an AXI read-data flop's scan input)
+     - +555.6 ps (scan_in into an AXI read-data flop's scan input)
    * - SLVT share of placed logic (``make check-kit``)
      - 8.2% (4,654 of 56,749)
    * - scan chains

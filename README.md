@@ -18,7 +18,7 @@ typical-only macro view, so every timing figure is an estimate.
 | Target | Limit | Measured | Status | Run (commit) |
 |---|---|---|---|---|
 | core_clk setup, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1,250 ps, WNS >= 0 | WNS -30.9 ps, TNS -73.2 ps at placement, ideal clocks | open (placement target of -62 ps met) | placement, runs/placement_first.rst (e4975cc) |
-| cfg_clk setup | 2,500 ps | met at placement (worst +553 ps) | open until routed | same |
+| cfg_clk setup | 2,500 ps | met at placement (worst +555.6 ps) | open until routed | same |
 | hold at FF, 10 ps uncertainty | >= 0 | not measured (no clock tree yet) | open | none |
 | load request to data or replay | <= 5 cycles | 4 | met | bench `test=*`, runs/bench_first_runs.rst (35a2af9) |
 | store address to inversion flag | <= 4 cycles | 4 | met | same |
