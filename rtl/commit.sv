@@ -34,33 +34,6 @@ module commit
   output logic [7:0]       free_seq
 );
 
-  // Slots of the ring in [from, to), from a split decode of each end. Equal ends give an empty
-  // range when their wrap bits agree and the whole ring when they differ.
-  function automatic logic [SLOTS-1:0] ring_range(input logic [7:0] from, input logic [7:0] to);
-    logic [15:0]      from_upper_above;
-    logic [15:0]      from_upper_equal;
-    logic [7:0]       from_lower;
-    logic [15:0]      to_upper_above;
-    logic [15:0]      to_upper_equal;
-    logic [7:0]       to_lower;
-    logic [SLOTS-1:0] result;
-    for (int u = 0; u < 16; u++) begin
-      from_upper_above[u] = 4'(u) > from[6:3];
-      from_upper_equal[u] = 4'(u) == from[6:3];
-      to_upper_above[u] = 4'(u) > to[6:3];
-      to_upper_equal[u] = 4'(u) == to[6:3];
-    end
-    for (int l = 0; l < 8; l++) begin
-      from_lower[l] = 3'(l) >= from[2:0];
-      to_lower[l] = 3'(l) >= to[2:0];
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      result[i] = (from_upper_above[i / 8] || (from_upper_equal[i / 8] && from_lower[i % 8]))
-                ^ (to_upper_above[i / 8] || (to_upper_equal[i / 8] && to_lower[i % 8]))
-                ^ from[7] ^ to[7];
-    end
-    return result;
-  endfunction
 
   // A line takes at most five stores, so its first store goes out within eight cycles of
   // becoming committable even in a long run of stores to one line.
@@ -233,7 +206,7 @@ module commit
 
   logic [SLOTS-1:0] free_range;
 
-  assign free_range = ring_range(head, hold_end[LINE_HOLD-1]);
+  assign free_range = SLOTS'(ring_range(head, hold_end[LINE_HOLD-1]));
   assign free_mask = hold_valid[LINE_HOLD-1] ? free_range : '0;
 
   always_ff @(posedge clk) begin

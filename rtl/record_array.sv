@@ -60,22 +60,6 @@ module record_array #(
   logic [RECORDS-1:0]  valid_next;
   logic [RECORDS-1:0]  free_now;
 
-  // Lowest set bit of a 64-bit vector by a binary tree, as {found, index}.
-  function automatic logic [6:0] lowest_set(input logic [63:0] bits);
-    logic [63:0] found;
-    logic [5:0]  index [64];
-    for (int i = 0; i < 64; i++) begin
-      found[i] = bits[i];
-      index[i] = 6'd0;
-    end
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < (32 >> level); i++) begin
-        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 6'(1 << level));
-        found[i] = found[2*i] | found[2*i+1];
-      end
-    end
-    return {found[0], index[0]};
-  endfunction
 
   // Number of clear bits, saturated at three.
   function automatic logic [1:0] clear_count(input logic [63:0] bits);
@@ -119,7 +103,7 @@ module record_array #(
   // The record being allocated in this cycle still reads as free, so it is
   // masked here to keep the next load from taking it too.
   assign free_now = ~record_valid & ~alloc_here;
-  assign {free_valid, free_index} = lowest_set(free_now);
+  assign {free_valid, free_index} = stb_pkg::lowest_set(free_now);
 
   // FIELDS
   always_ff @(posedge clk) begin

@@ -33,33 +33,6 @@ module region_ctrl
   output logic [2:0]       open_count
 );
 
-  // Slots of the ring in [from, to), from a split decode of each end. Equal ends give an empty
-  // range when their wrap bits agree and the whole ring when they differ.
-  function automatic logic [SLOTS-1:0] ring_range(input logic [7:0] from, input logic [7:0] to);
-    logic [15:0]      from_upper_above;
-    logic [15:0]      from_upper_equal;
-    logic [7:0]       from_lower;
-    logic [15:0]      to_upper_above;
-    logic [15:0]      to_upper_equal;
-    logic [7:0]       to_lower;
-    logic [SLOTS-1:0] result;
-    for (int u = 0; u < 16; u++) begin
-      from_upper_above[u] = 4'(u) > from[6:3];
-      from_upper_equal[u] = 4'(u) == from[6:3];
-      to_upper_above[u] = 4'(u) > to[6:3];
-      to_upper_equal[u] = 4'(u) == to[6:3];
-    end
-    for (int l = 0; l < 8; l++) begin
-      from_lower[l] = 3'(l) >= from[2:0];
-      to_lower[l] = 3'(l) >= to[2:0];
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      result[i] = (from_upper_above[i / 8] || (from_upper_equal[i / 8] && from_lower[i % 8]))
-                ^ (to_upper_above[i / 8] || (to_upper_equal[i / 8] && to_lower[i % 8]))
-                ^ from[7] ^ to[7];
-    end
-    return result;
-  endfunction
 
   logic [1:0] oldest;
   logic [2:0] count;
@@ -113,7 +86,7 @@ module region_ctrl
 
   logic [SLOTS-1:0] held_range;
 
-  assign held_range = ring_range(head_seq, rollback_first);
+  assign held_range = SLOTS'(ring_range(head_seq, rollback_first));
   assign clear_mask = rollback_effect ? ~held_range : '0;
 
   assign release_regions = kill_regions | (retire_take ? 4'(1) << oldest : 4'd0);
@@ -129,7 +102,7 @@ module region_ctrl
 
   assign retire_first = first_seq[oldest];
 
-  assign retire_range = ring_range(retire_first, rg_retire_end);
+  assign retire_range = SLOTS'(ring_range(retire_first, rg_retire_end));
   assign region_complete = !(|(retire_range & ~slot_complete));
   assign recent_regions = load0_recent | load1_recent | store_recent;
 

@@ -46,22 +46,6 @@ module store_check (
   output logic [3:0]   recent_regions
 );
 
-  // Lowest set bit of a 64-bit vector by a binary tree, as {found, index}.
-  function automatic logic [6:0] lowest_set(input logic [63:0] bits);
-    logic [63:0] found;
-    logic [5:0]  index [64];
-    for (int i = 0; i < 64; i++) begin
-      found[i] = bits[i];
-      index[i] = 6'd0;
-    end
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < (32 >> level); i++) begin
-        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 6'(1 << level));
-        found[i] = found[2*i] | found[2*i+1];
-      end
-    end
-    return {found[0], index[0]};
-  endfunction
 
   // CYCLE 0: CAPTURE
   logic        compare_valid;
@@ -133,8 +117,8 @@ module store_check (
         group0[i] = pick_hit0[i] && record_valid0[i] && (record_region0[2*i +: 2] == 2'(g));
         group1[i] = pick_hit1[i] && record_valid1[i] && (record_region1[2*i +: 2] == 2'(g));
       end
-      {live0[g], first0[g]} = lowest_set(group0);
-      {live1[g], first1[g]} = lowest_set(group1);
+      {live0[g], first0[g]} = stb_pkg::lowest_set(group0);
+      {live1[g], first1[g]} = stb_pkg::lowest_set(group1);
     end
   end
 
