@@ -63,3 +63,14 @@ an estimate. Records of the runs are beside this file.
      - 56,749
      - 8,027
      - placement_first.rst
+   * - second placement
+     - f845328
+     - detailed placement
+     - -0.3
+     - -0.0005
+     - not measured
+     - not measured
+     - not measured
+     - 56,878
+     - 8,024
+     - placement_first.rst

@@ -58,4 +58,38 @@ buffers that timing-driven placement inserts had no supply connections (7,308 pi
 adds cells now runs ``global_connect``; the checks then pass (8 macros legal, every supply pin
 connected, no unconstrained endpoint).
 
+Second placement
+----------------
+
+The same flow on commit f845328 (events registered before the counters, the own-region fix, shared
+ring decode), in build/lead_flow with 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First (e4975cc)
+     - Second (f845328)
+   * - synthesis cells / flops
+     - 55,593 / 11,033
+     - 55,672 / 11,097
+   * - placed cells
+     - 56,749
+     - 56,878
+   * - cell area
+     - 8,027.0 um2
+     - 8,024.3 um2
+   * - utilization
+     - 48.8%
+     - 48.8%
+   * - WNS / TNS
+     - -30.9 ps / -73.2 ps
+     - -0.3 ps / -0.5 ps
+   * - scan chains
+     - 1,385 or 1,386
+     - 1,387 or 1,388
+
+The two remaining misses are the records-low registers again (rollback region in), at -0.3 and
+-0.1 ps.
+
 Left unchecked: congestion (no global route yet), hold (no clock tree), the via stacks' DRC.

@@ -17,16 +17,16 @@ typical-only macro view, so every timing figure is an estimate.
 
 | Target | Limit | Measured | Status | Run (commit) |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1,250 ps, WNS >= 0 | WNS -30.9 ps, TNS -73.2 ps at placement, ideal clocks | open (placement target of -62 ps met) | placement, runs/placement_first.rst (e4975cc) |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1,250 ps, WNS >= 0 | WNS -0.3 ps, TNS -0.5 ps at placement, ideal clocks | open (placement target of -62 ps met) | placement, runs/placement_first.rst (f845328) |
 | cfg_clk setup | 2,500 ps | met at placement (worst +555.6 ps) | open until routed | same |
 | hold at FF, 10 ps uncertainty | >= 0 | not measured (no clock tree yet) | open | none |
 | load request to data or replay | <= 5 cycles | 4 | met | bench `test=*`, runs/bench_first_runs.rst (35a2af9) |
 | store address to inversion flag | <= 4 cycles | 4 | met | same |
 | sustained throughput, two loads and one store per cycle | >= 300 ops / 100 cycles | 300 | met | bench `test=workload` (35a2af9) |
 | slots | 96 to 128 | 96 | set from the cell counts | runs/synthesis_field_gates.rst (83d1f8f) |
-| placed cells | about 50,000 (ceiling 100,000) | 56,749 (+3,040 taps) | noted | placement (e4975cc) |
+| placed cells | about 50,000 (ceiling 100,000) | 56,878 (+3,040 taps) before the clock tree | noted | placement (f845328) |
 | outline | 1.6:1, long edges west and east, 48% | core 112.482 x 180.090 um (1.601), 47.95% at the floorplan, 48.8% placed | met | flow/pnr/outline.tcl, `make check-floorplan` |
-| scan | 8 chains within 10% | 8 chains of 1,385 or 1,386 flops, one lockup latch | met at placement | scan stitch in `make place` |
+| scan | 8 chains within 10% | 8 chains of 1,387 or 1,388 flops (0.1%), one lockup latch | met at placement | scan stitch in `make place` (f845328) |
 | layers | signals M1-M7, every third M7 track free, power M8-M9 | 597 of 1,791 M7 tracks reserved, no supply strap on M3-M7 | met at placement, routed check open | `make check-floorplan` |
 | static IR drop | 2% per rail | 1.59% VDD, 1.69% VSS, one-off estimate at placement, default activity | open until sign-off | runs/placement_first.rst |
 | cell audit | zero banned, SLVT <= 25% | zero banned, SLVT 8.2% of placed logic | met at placement, routed audit open | `make check-kit` on 3_place.odb |
