@@ -170,16 +170,20 @@ Memories
      - 3
      - 1R1W, bit write mask (all ones)
      - 64 data bits
-   * - page tag and bundle address: same split
+   * - page tag: same split
      - fakeregfile_128x64
      - 3
      - 1R1W
-     - 36 tag bits, 28 bundle bits
+     - 36 tag bits (bits 63:36 written as zero)
    * - record recovery data: one per load port
      - fakeram7_64x28
      - 2
      - single port
      - the load's bundle address
+
+The plan kept the store's bundle address beside its tag, but no unit reads it there: the store check
+carries the bundle address through its own four stages to the report. The upper 28 bits of the tag
+word are therefore written as zero, which saves 28 flops of the write register.
 
 Both macro types show 218 ps clock-to-output and 50 ps setup and hold in a typical-only view, so
 they get the 10% derate and every figure that rests on them is an estimate. The kit ships no usable

@@ -212,7 +212,6 @@ module midships_stb #(
     .addr_valid        (store_addr_accept),
     .addr_seq          (st_addr_seq),
     .addr_tag          (st_addr_addr[47:12]),
-    .addr_bundle       (st_addr_bundle),
     .data_valid        (store_data_accept),
     .data_seq          (st_data_seq),
     .data_data         (st_data_data),

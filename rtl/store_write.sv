@@ -8,7 +8,6 @@ module store_write
   input  logic         addr_valid,
   input  logic [7:0]   addr_seq,
   input  logic [47:12] addr_tag,
-  input  logic [27:0]  addr_bundle,
   input  logic         data_valid,
   input  logic [7:0]   data_seq,
   input  logic [63:0]  data_data,
@@ -22,6 +21,8 @@ module store_write
 );
 
   // ADDRESS HALF TO THE TAG MEMORIES
+  // Bits 63:36 of the word stay zero: the store check carries the store's bundle address in its own
+  // stages, so no reader needs it here.
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_write_enable <= 1'b0;
@@ -32,7 +33,7 @@ module store_write
 
   always_ff @(posedge clk) begin
     tag_write_index <= seq_index(addr_seq);
-    tag_write_data <= {addr_bundle, addr_tag};
+    tag_write_data <= {28'd0, addr_tag};
   end
 
   // DATA HALF TO THE DATA MEMORIES
