@@ -306,6 +306,8 @@ package stb_model_pkg;
     int          n_outcome[3];
     int          n_cause[8];
     int          n_inversions;
+    int          n_inversions_on[2];
+    int          n_most_records[2];
     int          n_lines;
     int          n_merged_lines;
     int          n_longest_line;
@@ -590,6 +592,7 @@ package stb_model_pkg;
         return;
       end
       n_inversions++;
+      n_inversions_on[chosen[0].port]++;
       event_count(EV_INVERSIONS, 1);
       chosen[0].region.named = 1;
       if (!s.inv_valid) begin
@@ -770,6 +773,7 @@ package stb_model_pkg;
 
     function void take_load(core_sample s, int p, region_entry opening);
       load_entry l = new;
+      int        busy;
       l.port = p;
       l.cycle = now;
       l.req = s.ld[p];
@@ -786,7 +790,9 @@ package stb_model_pkg;
       taken[p] = l;
       n_loads++;
       event_count(EV_LOADS, 1);
-      if (records_busy(p) > RECORDS) fail($sformatf("ld%0d accepted a load with no free record", p));
+      busy = records_busy(p);
+      if (busy > n_most_records[p]) n_most_records[p] = busy;
+      if (busy > RECORDS) fail($sformatf("ld%0d accepted a load with no free record", p));
     endfunction
 
     function void release_records(region_entry r);
@@ -1098,8 +1104,9 @@ package stb_model_pkg;
       string loads = $sformatf("loads %0d (cache %0d, forwarded %0d, replay %0d: not present %0d/%0d, partial %0d/%0d, tag %0d/%0d)",
                                n_loads, n_outcome[0], n_outcome[1], n_outcome[2], n_cause[0], n_cause[4], n_cause[1], n_cause[5],
                                n_cause[2], n_cause[6]);
-      return $sformatf("%s, stores %0d, inversions %0d, lines %0d (merged %0d, longest %0d), retires %0d, rollbacks %0d", loads,
-                       n_stores, n_inversions, n_lines, n_merged_lines, n_longest_line, n_retires, n_rollbacks);
+      return $sformatf("%s, most records %0d/%0d, stores %0d, inversions %0d (port 1 %0d), lines %0d (merged %0d, longest %0d), retires %0d, rollbacks %0d",
+                       loads, n_most_records[0], n_most_records[1], n_stores, n_inversions, n_inversions_on[1], n_lines, n_merged_lines,
+                       n_longest_line, n_retires, n_rollbacks);
     endfunction
   endclass
 

@@ -131,6 +131,8 @@ module midships_stb_tb;
     bit          killed;
     bit          safe;
     int          last_addr_cycle = -100;
+    bit          held;                  // retire held back to keep its records
+    int          retire_after;
 
     function logic [7:0] end_seq();
       return seq_add(first, size);
@@ -254,13 +256,12 @@ module midships_stb_tb;
   bit           dir_data_sent[256];
   logic [7:0]   inv_seq = '0;
   logic [1:0]   inv_r0 = '0;
-  bit           stream_on;
-  int           stream_port;
+  bit           stream_on[2];
   logic [7:0]   stream_pos = '0;
   logic [1:0]   stream_region = '0;
   int           stream_count;
-  logic [47:3]  stream_word[int];
-  logic [27:0]  stream_bundle[int];
+  logic [47:3]  stream_word[2][int];
+  logic [27:0]  stream_bundle[2][int];
 
   // engine knobs
   bit           k_workload;
@@ -275,6 +276,8 @@ module midships_stb_tb;
   int           k_lw_low_pct = 2;
   int           k_lw_burst = 1;
   int           k_open_margin = 3;
+  int           k_unsent_pct;
+  int           k_hold_pct;
 
   // CLOCK GENERATION
   // cfg_clk toggles on every core_clk rising edge, so it rises on even edges, set before core_clk in the
@@ -902,6 +905,7 @@ module midships_stb_tb;
     r.first = first;
     r.size = rnd_range(k_region_min, k_region_max);
     r.safe = !k_workload && tries_at[first] >= 2;
+    r.held = chance(k_hold_pct);
     for (int i = 0; i < r.size; i++) begin
       plan_store s = new;
       s.seq = seq_add(first, i);
@@ -989,6 +993,20 @@ module midships_stb_tb;
     return found[rnd_range(0, found.size() - 1)];
   endfunction
 
+  // An older store whose address half has not been sent yet: a load on its word must be reported
+  // when the address arrives.
+  function automatic plan_store unsent_older(logic [7:0] pos);
+    plan_store found[$];
+    foreach (regions[i]) foreach (regions[i].stores[j]) begin
+      plan_store s = regions[i].stores[j];
+      if (s.addr_done || (offer_sa && offer_sa_plan == s) || !sendable(s) || !older_than(s.seq, pos)) continue;
+      found.push_back(s);
+      if (found.size() >= 8) break;
+    end
+    if (found.size() == 0) return null;
+    return found[rnd_range(0, found.size() - 1)];
+  endfunction
+
   // A region that the rollback offered in this cycle removes.
   function automatic bit killed_by(plan_region r);
     if (!offer_rollback || offer_rollback_plan == null) return 0;
@@ -1055,7 +1073,8 @@ module midships_stb_tb;
         l.req.mask = chance(50) ? 8'hff : rnd_mask();
       end
     end else begin
-      s = pick < 35 ? recent_older(pos, 0, 48) : null;
+      s = chance(k_unsent_pct) ? unsent_older(pos) : null;
+      if (s == null && pick < 35) s = recent_older(pos, 0, 48);
       if (s != null) begin
         l.req.addr = chance(85) ? s.addr : {tags[rnd_range(0, 2)], s.addr[11:3]};
         l.req.mask = chance(60) ? sub_mask(s.mask) : rnd_mask();
@@ -1093,7 +1112,8 @@ module midships_stb_tb;
     // retire of the oldest region once its work is done and its reports are out
     if (!offer_retire && regions.size() > 0 && edge_index >= took_retire + (k_workload || chance(70) ? 2 : 1)) begin
       plan_region x = regions[0];
-      if (!x.doomed && !x.retire_offered && !(offer_rollback && offer_rollback_plan == x) && x.complete() && edge_index >= x.last_addr_cycle + 5 &&
+      if (x.held && x.retire_after == 0) x.retire_after = edge_index + rnd_range(20, 80);
+      if (edge_index >= x.retire_after && !x.doomed && !x.retire_offered && !(offer_rollback && offer_rollback_plan == x) && x.complete() && edge_index >= x.last_addr_cycle + 5 &&
           x.loads_out == 0 && !load_offered_for(x) && (regions.size() > 1 || x.addr_left() == 0)) begin
         bit later_loads = 0;
         for (int p = 0; p < 2; p++) foreach (reissue[p][i]) if (reissue[p][i].region == x) later_loads = 1;
@@ -1160,12 +1180,14 @@ module midships_stb_tb;
     engine_step();
   endtask
 
-  // Stop new work, finish the open regions and wait until every store is freed.
+  // Stop new work, finish the open regions and wait until every store is freed. An open that is still
+  // offered must be taken while the engine runs, or its region stays open without the engine knowing it.
   task automatic engine_finish(int limit = 3000);
     int start = edge_index;
     engine_drain = 1;
     k_lw_low_pct = 0;
-    while ((regions.size() > 0 || offer_retire || offer_ld[0] || offer_ld[1]) && edge_index - start < limit) tick();
+    while ((regions.size() > 0 || offer_open || offer_retire || offer_ld[0] || offer_ld[1]) && edge_index - start < limit) tick();
+    if (regions.size() > 0 || offer_open) bench_fail($sformatf("the engine did not finish its regions within %0d cycles", limit));
     engine_on = 0;
     lw_ready_drive = 1;
     settle();
@@ -1379,19 +1401,63 @@ module midships_stb_tb;
     ticks(6);
   endtask
 
-  // Loads that stream on one port every cycle, to words that no store uses.
+  // Loads that stream on either port every cycle, each to a page offset of its own.
 
   task automatic stream_tick();
-    if (stream_on && !offer_ld[stream_port]) begin
-      logic [47:3] w = word(36'h3_0000_0000 + 36'(stream_count), 40 + stream_count % 16, stream_count % 8);
-      offer_load(stream_port, w, 8'hff, stream_pos, stream_region, next_load_bundle());
+    for (int p = 0; p < 2; p++) if (stream_on[p] && !offer_ld[p]) begin
+      logic [47:3] w = word(36'h3_0000_0000 + 36'(stream_count), 32 + (stream_count / 8) % 32, stream_count % 8);
+      offer_load(p, w, 8'hff, stream_pos, stream_region, next_load_bundle());
       stream_count++;
     end
     tick();
-    if (stream_on && took_ld[stream_port] == edge_index - 1) begin
-      stream_word[took_ld[stream_port]] = offer_ld_req[stream_port].addr;
-      stream_bundle[took_ld[stream_port]] = offer_ld_req[stream_port].bundle;
+    for (int p = 0; p < 2; p++) if (stream_on[p] && took_ld[p] == edge_index - 1) begin
+      stream_word[p][took_ld[p]] = offer_ld_req[p].addr;
+      stream_bundle[p][took_ld[p]] = offer_ld_req[p].bundle;
     end
+  endtask
+
+  // Inversion reads in four consecutive cycles on port p while both ports take a load in every cycle
+  // (R11). The recovery writes that meet the first two reads fill both buffer entries. The fourth store
+  // hits the load of the cycle before it, whose data waits in the second entry, so its report must read
+  // that entry. Afterwards one store per streamed load reads every record back from the memory.
+  task automatic read_burst(int p, logic [1:0] region, logic [7:0] pos, inout logic [7:0] seq);
+    int          first_stream;
+    int          last_stream;
+    logic [27:0] sb;
+
+    stream_pos = pos;
+    stream_region = region;
+    stream_on = '{1, 1};
+    repeat (6) stream_tick();
+    first_stream = edge_index - 6;
+    for (int i = 0; i < 4; i++) begin
+      int at = i < 3 ? first_stream + 1 + i : edge_index - 1;
+      if (!stream_word[p].exists(at)) begin
+        bench_fail($sformatf("ld%0d took no streamed load in cycle %0d", p, at));
+        return;
+      end
+      sb = next_store_bundle();
+      offer_address(seq, stream_word[p][at], 8'hff, region, sb);
+      seq = seq_add(seq, 1);
+      stream_tick();
+      expect_inv(took_sa + 4, sb, stream_bundle[p][at], region, p);
+    end
+    repeat (8) stream_tick();
+    last_stream = edge_index - 1;
+    stream_on = '{0, 0};
+    settle();
+    ticks(4);
+
+    for (int q = 0; q < 2; q++)
+      for (int at = first_stream; at <= last_stream; at++) begin
+        if (!stream_word[q].exists(at)) continue;
+        sb = next_store_bundle();
+        offer_address(seq, stream_word[q][at], 8'hff, region, sb);
+        seq = seq_add(seq, 1);
+        tick();
+        expect_inv(took_sa + 4, sb, stream_bundle[q][at], region, q);
+      end
+    ticks(6);
   endtask
 
   task automatic test_inversion();
@@ -1405,7 +1471,6 @@ module midships_stb_tb;
     logic [27:0] lb2;
     int          u;
     int          t;
-    int          first_stream;
 
     open_region(0, inv_r0);
     inv_seq = 0;
@@ -1559,50 +1624,298 @@ module midships_stb_tb;
     expect_inv(took_sa + 4, sb, lb, r2, 0);
     ticks(6);
 
-    // inversion reads in consecutive cycles under a load in every cycle on port 0 (R11)
-    for (int i = 0; i < 4; i++) begin
-      offer_data(8'(16 + i), store_data(2120 + i));
-      tick();
-    end
-    stream_port = 0;
-    stream_pos = 30;
-    stream_region = r2;
-    stream_count = 0;
-    stream_on = 1;
-    repeat (6) stream_tick();
-    first_stream = edge_index - 6;
-    for (int i = 0; i < 3; i++) begin
-      int at = first_stream + 1 + i;
-      while (!stream_word.exists(at)) at++;
-      sb = next_store_bundle();
-      offer_address(8'(16 + i), stream_word[at], 8'hff, r2, sb);
-      stream_tick();
-      expect_inv(took_sa + 4, sb, stream_bundle[at], r2, 0);
-    end
-    repeat (8) stream_tick();
-
-    // the recovery data written while reads were in progress is still there
-    t = took_sa;
+    // inversion reads in consecutive cycles under full load traffic, on each port (R11)
     begin
-      int hits = 0;
-      for (int at = t - 3; at <= t + 3 && hits < 1; at++) begin
-        if (!stream_word.exists(at)) continue;
-        sb = next_store_bundle();
-        offer_address(19, stream_word[at], 8'hff, r2, sb);
-        stream_tick();
-        expect_inv(took_sa + 4, sb, stream_bundle[at], r2, 0);
-        hits++;
-      end
+      logic [7:0] seq = 16;
+      read_burst(0, r2, seq_add(8'd10, SLOTS - 1), seq);
+      read_burst(1, r2, seq_add(8'd10, SLOTS - 1), seq);
     end
-    repeat (6) stream_tick();
-    stream_on = 0;
-    settle();
-    ticks(6);
     rollback_region(r2);
     ticks(6);
+
+    // every record of both ports, from the head left at seq 10
+    record_sweep(10);
+  endtask
+
+  // RECORD SWEEP
+  // With every record of a port free, loads accepted back to back take records 0, 1, 2 and so on, so a
+  // fill of the port reaches the high records that random traffic seldom holds. Each record then gets
+  // probe stores that differ from a hit in one condition. A hit round expects one report per probe, and
+  // a no-hit round expects none.
+
+  localparam int SWEEP_LOADS = RECORDS - 1;
+  localparam int KIND_CACHE_HIT = 0;     // read the cache, probe older on one byte
+  localparam int KIND_VERSION_HIT = 1;   // read a version, probe one or two younger than it
+  localparam int KIND_DISJOINT = 2;      // read the cache, probe on every other byte
+  localparam int KIND_YOUNGER = 3;       // read the cache, probes younger by 0, 1, 94 and 95
+  localparam int KIND_OLDER = 4;         // read a version, probes older than it
+
+  logic [8:0]   sweep_flip;
+  logic [7:0]   sweep_tag[RECORDS + 1];
+  int           sweep_fewest = RECORDS;
+  int           sweep_hits;
+  int           sweep_misses;
+
+  function automatic int lowest_free(bit used[SLOTS], int from = 0);
+    for (int i = from; i < SLOTS; i++) if (!used[i]) return i;
+    return -1;
+  endfunction
+
+  function automatic logic [7:0] one_byte_of(logic [7:0] mask, int from);
+    for (int i = 0; i < 8; i++) if (mask[(from + i) % 8]) return 8'(1) << ((from + i) % 8);
+    return 8'h01;
+  endfunction
+
+  // Commit a region of n stores, then open and retire empty regions until the next id is the one wanted.
+  task automatic sweep_advance(inout logic [7:0] head, input int n, input logic [1:0] want_id);
+    logic [1:0]  r;
+    logic [35:0] tag = {4'h9, 32'(rnd())};
+    logic [7:0]  from = head;
+    open_region(head, r);
+    for (int i = 0; i < n; i++)
+      store(seq_add(head, i), word(tag, i / 8, i % 8), rnd_mask(), r, store_data(store_serial), next_store_bundle());
+    ticks(4);
+    head = seq_add(head, n);
+    retire_region(head);
+    while (dir_next_id != want_id) begin
+      open_region(head, r);
+      retire_region(head);
+    end
+    wait_free(head);
+    forget_stores(from, n);
+  endtask
+
+  // Loads of port p in four regions on one word, one byte each, and two of the other port. Each probe
+  // hits a subset, and the report must name the oldest region in ring order, port 0 within a region.
+  task automatic region_order(int p, logic [7:0] first);
+    logic [1:0]  ids[4];
+    logic [47:3] w = {28'(rnd()), 8'(rnd()), 9'(rnd())};
+    logic [7:0]  pos = seq_add(first, 8);
+    logic [27:0] own[4];
+    logic [27:0] other[2];
+    logic [7:0]  probe_mask[8] = '{8'h0a, 8'h0c, 8'h09, 8'h08, 8'h14, 8'h12, 8'h24, 8'h0f};
+    int          want_group[8] = '{1, 2, 0, 3, 1, 1, 2, 0};
+    int          want_port[8] = '{0, 0, 0, 0, 1, 2, 0, 0};     // 0 port p, 1 the other port, 2 port 0
+
+    open_region(first, ids[0]);
+    for (int g = 1; g < 4; g++) open_region(pos, ids[g]);
+    for (int g = 0; g < 4; g++) begin
+      offer_load(p, w, 8'(1) << g, pos, ids[g], next_load_bundle());
+      own[g] = offer_ld_req[p].bundle;
+      if (g == 1 || g == 3) begin
+        offer_load(1 - p, w, 8'(1) << (g == 1 ? 4 : 5), pos, ids[g], next_load_bundle());
+        other[g / 2] = offer_ld_req[1 - p].bundle;
+      end
+      settle();
+    end
+    ticks(2);
+    for (int i = 0; i < 8; i++) begin
+      int          port = want_port[i] == 2 ? 0 : (want_port[i] == 1 ? 1 - p : p);
+      logic [27:0] sb = next_store_bundle();
+      offer_address(seq_add(first, i), w, probe_mask[i], ids[0], sb);
+      tick();
+      expect_inv(took_sa + 4, sb, port == p ? own[want_group[i]] : other[0], ids[want_group[i]], 1'(port));
+    end
+    ticks(6);
+    rollback_region(ids[0]);
+    forget_stores(first, 8);
+    ticks(2);
+  endtask
+
+  task automatic sweep_round(int p, bit hit, int turn, logic [7:0] first);
+    int          kind[SWEEP_LOADS];
+    int          group[SWEEP_LOADS];
+    logic [47:3] load_word[SWEEP_LOADS];
+    logic [7:0]  load_mask[SWEEP_LOADS];
+    int          pos[SWEEP_LOADS];
+    int          version[SWEEP_LOADS];
+    int          probe[SWEEP_LOADS];
+    logic [7:0]  probe_mask[SWEEP_LOADS];
+    logic [27:0] bundle[SWEEP_LOADS];
+    bit          taken[SWEEP_LOADS];
+    int          order[SWEEP_LOADS];
+    bit          used[SLOTS];
+    logic [1:0]  ids[4];
+    logic [27:0] upper = 28'(rnd());
+    logic [47:3] younger_word = {upper, sweep_tag[RECORDS - 1], 9'(RECORDS - 1) ^ sweep_flip};
+    logic [47:3] older_word = {upper, sweep_tag[RECORDS], 9'(RECORDS) ^ sweep_flip};
+    int          shared_version = SLOTS - 8;
+    int          younger_probe[4] = '{0, 1, SLOTS - 2, SLOTS - 1};
+    int          older_probe[4] = '{SLOTS - 9, SLOTS - 10, SLOTS - 13, SLOTS / 3};
+    int          distances[12] = '{SLOTS, SLOTS - 1, 1, 2, 64, 33, 80, 48, 17, 90, 5, 72};
+    int          start = (turn * 17 + p * 29) % SWEEP_LOADS;
+    int          filled = 0;
+
+    // plan
+    foreach (used[i]) used[i] = 0;
+    if (!hit) begin
+      used[shared_version] = 1;
+      foreach (younger_probe[i]) used[younger_probe[i]] = 1;
+      foreach (older_probe[i]) used[older_probe[i]] = 1;
+    end
+    for (int n = 0; n < SWEEP_LOADS; n++) begin
+      int j = (start + n) % SWEEP_LOADS;
+      order[n] = j;
+      if (hit) kind[j] = j % 2 == turn % 2 ? KIND_VERSION_HIT : KIND_CACHE_HIT;
+      else kind[j] = KIND_DISJOINT + (j + turn) % 3;
+      group[j] = j < RECORDS - 8 && kind[j] != KIND_YOUNGER ? (j + 2 * turn + int'(!hit)) % 4 : 0;
+      version[j] = -1;
+      probe[j] = -1;
+      load_mask[j] = rnd_mask();
+      case (kind[j])
+        KIND_CACHE_HIT: begin
+          int d = distances[(j + turn) % 12];
+          load_word[j] = {upper, sweep_tag[j], 9'(j) ^ sweep_flip};
+          probe_mask[j] = one_byte_of(load_mask[j], j + turn);
+          probe[j] = lowest_free(used);
+          pos[j] = group[j] == 0 && probe[j] + d <= SLOTS ? probe[j] + d : SLOTS;
+        end
+        KIND_VERSION_HIT: begin
+          load_word[j] = {upper, ~sweep_tag[j], ~(9'(j) ^ sweep_flip)};
+          probe_mask[j] = one_byte_of(load_mask[j], j + turn);
+          version[j] = lowest_free(used);
+          if (version[j] >= 0) begin
+            used[version[j]] = 1;
+            probe[j] = lowest_free(used, version[j] + 1 + (j / 2 + turn) % 2);
+            if (probe[j] < 0) probe[j] = lowest_free(used, version[j] + 1);
+          end
+          pos[j] = group[j] == 0 && probe[j] >= 0 ? probe[j] + 1 + j % 3 : SLOTS;
+          if (pos[j] > SLOTS) pos[j] = SLOTS;
+        end
+        KIND_DISJOINT: begin
+          load_word[j] = {upper, sweep_tag[j] ^ {8{turn[0]}}, 9'(j) ^ sweep_flip};
+          load_mask[j] = 8'(1) << ((j + 3 * turn) % 8);
+          probe_mask[j] = ~load_mask[j];
+          probe[j] = lowest_free(used);
+          pos[j] = SLOTS;
+        end
+        KIND_YOUNGER: begin
+          load_word[j] = younger_word;
+          pos[j] = 0;
+        end
+        default: begin
+          load_word[j] = older_word;
+          pos[j] = group[j] == 0 ? shared_version + 1 + j % 4 : SLOTS;
+        end
+      endcase
+      if (probe[j] >= 0) used[probe[j]] = 1;
+      else if (kind[j] <= KIND_DISJOINT) bench_fail($sformatf("record sweep: no sequence number left for record %0d", j));
+    end
+
+    // regions: A holds every store, B to D are empty and start at A's end
+    open_region(first, ids[0]);
+    for (int g = 1; g < 4; g++) open_region(seq_add(first, SLOTS), ids[g]);
+
+    // versions read by the loads
+    if (hit) begin
+      foreach (order[n]) if (version[order[n]] >= 0)
+        store(seq_add(first, version[order[n]]), load_word[order[n]], 8'hff, ids[0], store_data(store_serial), next_store_bundle());
+    end else store(seq_add(first, shared_version), older_word, 8'hff, ids[0], store_data(store_serial), next_store_bundle());
+    ticks(2);
+
+    // fill the port in consecutive cycles
+    foreach (taken[j]) taken[j] = 0;
+    for (int j = 0; j < SWEEP_LOADS; j++) begin
+      offer_load(p, load_word[j], load_mask[j], seq_add(first, pos[j]), ids[group[j]], next_load_bundle());
+      bundle[j] = offer_ld_req[p].bundle;
+      tick();
+      if (took_ld[p] != edge_index - 1) break;
+      taken[j] = 1;
+      filled++;
+    end
+    if (filled < sweep_fewest) sweep_fewest = filled;
+    if (filled < RECORDS - 2) bench_fail($sformatf("ld%0d took %0d loads in a row with every record free", p, filled));
+    ticks(4);
+
+    // probes
+    if (!hit) begin
+      foreach (younger_probe[i]) begin
+        offer_address(seq_add(first, younger_probe[i]), younger_word, 8'hff, ids[0], next_store_bundle());
+        tick();
+        expect_no_inv(took_sa + 4);
+      end
+      foreach (older_probe[i]) begin
+        offer_address(seq_add(first, older_probe[i]), older_word, 8'hff, ids[0], next_store_bundle());
+        tick();
+        expect_no_inv(took_sa + 4);
+      end
+    end
+    foreach (order[n]) begin
+      int          j = order[n];
+      logic [27:0] sb;
+      if (!taken[j] || probe[j] < 0 || kind[j] > KIND_DISJOINT) continue;
+      sb = next_store_bundle();
+      offer_address(seq_add(first, probe[j]), load_word[j], probe_mask[j], ids[0], sb);
+      tick();
+      if (kind[j] == KIND_DISJOINT) begin
+        expect_no_inv(took_sa + 4);
+        sweep_misses++;
+      end else begin
+        expect_inv(took_sa + 4, sb, bundle[j], ids[group[j]], 1'(p));
+        sweep_hits++;
+      end
+    end
+    ticks(6);
+
+    // a load still offered belongs to the rolled-back region and is withdrawn
+    rollback_region(ids[0]);
+    offer_ld[p] = 0;
+    forget_stores(first, SLOTS);
+    ticks(2);
+  endtask
+
+  task automatic record_sweep(logic [7:0] head);
+    int round = 0;
+    sweep_flip = 9'(rnd());
+    foreach (sweep_tag[j]) sweep_tag[j] = 8'(rnd());
+    for (int turn = 0; turn < 7; turn++)
+      for (int p = 0; p < 2; p++) begin
+        bit hit = turn % 2 == 0;
+        sweep_advance(head, 3 + (11 * round) % 37, 2'(turn / 2 + p + (hit ? 0 : 2)));
+        region_order(p, head);
+        sweep_round(p, hit, turn / 2, head);
+        round++;
+      end
+    $display("record sweep: %0d hit probes, %0d disjoint probes, at least %0d records filled per round", sweep_hits, sweep_misses,
+             sweep_fewest);
   endtask
 
   // ROLLBACK
+
+  // A full ring of stores is rolled back behind its first region. Loads hoisted above the whole ring
+  // must forward from every store that was kept and find none of the removed ones, which covers the
+  // slots just below the head that only a full ring holds.
+  task automatic full_ring_rollback(inout logic [7:0] head, input int keep);
+    logic [1:0]  kept;
+    logic [1:0]  removed;
+    logic [35:0] tag = {4'h4, 32'(rnd())};
+    logic [7:0]  pos = seq_add(head, SLOTS);
+    int          serial = store_serial;
+
+    open_region(head, kept);
+    open_region(seq_add(head, keep), removed);
+    for (int i = 0; i < SLOTS; i++)
+      store(seq_add(head, i), word(tag, 8 + i / 8, i % 8), 8'hff, i < keep ? kept : removed, store_data(serial + i),
+            next_store_bundle());
+    ticks(2);
+    rollback_region(removed);
+    open_region(seq_add(head, keep), removed);
+    for (int i = 0; i < SLOTS; i += 2) begin
+      for (int p = 0; p < 2; p++) offer_load(p, word(tag, 8 + (i + p) / 8, (i + p) % 8), 8'hff, pos, removed, next_load_bundle());
+      settle();
+      for (int p = 0; p < 2; p++)
+        if (i + p < keep) expect_resp(p, took_ld[p] + 4, OUTCOME_FORWARD, 0, store_data(serial + i + p));
+        else expect_resp(p, took_ld[p] + 4, OUTCOME_CACHE, 0);
+    end
+    ticks(6);
+    rollback_region(removed);
+    retire_region(seq_add(head, keep));
+    wait_free(seq_add(head, keep));
+    forget_stores(head, SLOTS);
+    $display("full ring rolled back at seq %0d with the head at slot %0d", seq_add(head, keep), head[6:0]);
+    head = seq_add(head, keep);
+  endtask
+
   task automatic test_rollback();
     logic [1:0]  ra;
     logic [1:0]  rb;
@@ -1612,6 +1925,7 @@ module midships_stb_tb;
     logic [47:3] w = word(tag, 30, 0);
     logic [47:3] w2 = word(tag, 31, 1);
     int          k;
+    int          keeps[4] = '{11, 46, 77, 89};
 
     // rollbacks in mid-traffic
     k_region_min = 4;
@@ -1727,6 +2041,10 @@ module midships_stb_tb;
       ticks(6);
       retire_region(seq_add(base, 2));
       wait_free(seq_add(base, 2));
+
+      // full rings with the head at four slot positions
+      base = seq_add(base, 2);
+      foreach (keeps[i]) full_ring_rollback(base, keeps[i]);
     end
   endtask
 
@@ -2009,6 +2327,8 @@ module midships_stb_tb;
     k_lw_low_pct = 8;
     k_lw_burst = 8;
     k_open_margin = 4;
+    k_unsent_pct = 10;
+    k_hold_pct = 20;
   endtask
 
   task automatic first_cycle_access();
@@ -2233,6 +2553,8 @@ module midships_stb_tb;
   task automatic test_random();
     random_knobs();
     k_rollback_permille = 6;
+    k_unsent_pct = 30;
+    k_hold_pct = 35;
     axi_background = 1;
     fork
       axi_traffic();
