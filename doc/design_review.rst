@@ -173,3 +173,11 @@ runs of the testbench (T), follow in the second table.
      - The core keeps eight records of each port free for the oldest region (interface, section Load
        ready).
      - bench runs ``test=workload`` and ``test=random``
+   * - T3
+     - Ready drops below three free records and allocation takes the lowest free record, so record 63
+       of each port is never allocated (a surviving mutant showed it). A port holds 63 live loads,
+       not 64, and one record with its comparator is dead logic.
+     - medium
+     - Open. Ready registered from the count after this cycle's allocations needs only two records in
+       hand, which would make all 64 usable; the change waits for a bench run of the 64-load case.
+     - mutant report, runs/bench_mutants.rst

@@ -74,3 +74,14 @@ an estimate. Records of the runs are beside this file.
      - 56,878
      - 8,024
      - placement_first.rst
+   * - mutants after the stronger bench
+     - 8bbb694
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants.rst

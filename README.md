@@ -30,9 +30,9 @@ typical-only macro view, so every timing figure is an estimate.
 | layers | signals M1-M7, every third M7 track free, power M8-M9 | 597 of 1,791 M7 tracks reserved, no supply strap on M3-M7 | met at placement, routed check open | `make check-floorplan` |
 | static IR drop | 2% per rail | 1.59% VDD, 1.69% VSS, one-off estimate at placement, default activity | open until sign-off | runs/placement_first.rst |
 | cell audit | zero banned, SLVT <= 25% | zero banned, SLVT 8.2% of placed logic | met at placement, routed audit open | `make check-kit` on 3_place.odb |
-| mutants | 85% of 30, 70% of 20 control | 63% (19 of 30), 90% (18 of 20) | open, in signoff/pending | runs/bench_first_runs.rst |
+| mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 95% (19 of 20) | met | `signoff run --only mutants`, runs/bench_mutants.rst (8bbb694) |
 | coverage | 90% lines and branches | not run | open | none |
-| sign-off | SIGNOFF PASS | `--only lock,design,bench,mutants`: PARTIAL with mutants open; `--early` on the placed database: PARTIAL, all run checks pass | open | CI |
+| sign-off | SIGNOFF PASS | `--only lock,design,bench,mutants` and `--early` on the placed database: PARTIAL, every check run passes | open (no full run yet) | CI |
 
 ## Building and testing
 
