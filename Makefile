@@ -10,4 +10,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: kit synth floorplan pdn place-global place bench model check-floorplan ci signoff"
+	@echo "targets: kit synth floorplan pdn place-global place bench check-floorplan ci"

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the
 plan. Each fault below was shown with a failing case, and the plan was fixed before the RTL was
-written. The last column names the test or run that covers the fix. Faults found later, while the
+written. The protocol models that are to cover some of them have not landed yet, so only the bench
+runs are named. The last column names the test or run that covers the fix. Faults found later, while the
 specification was written (N), by a second review of the changed architecture (V) and by the first
 runs of the testbench (T), follow in the second table.
 
@@ -24,7 +25,7 @@ runs of the testbench (T), follow in the second table.
      - high
      - Age is measured backwards from the record's load position: a hit when ``pos - s`` is smaller
        than ``pos - v``. The record keeps ``pos - v``.
-     - bench run ``test=inversion``; pipeline model
+     - bench run ``test=inversion``
    * - R2
      - 128 stores to one line, all retired. Commit merges them all, no store to another line can
        arrive, the line never goes out and the core waits for ever. A lone store is never written
@@ -44,7 +45,7 @@ runs of the testbench (T), follow in the second table.
      - high
      - Replays against a store of the load's own region get their own cause bit, and the core rolls
        the region back.
-     - message model liveness; bench run ``test=forward``
+     - bench run ``test=forward``
    * - R5
      - Line A accepted in cycle 200 frees slot 5; a load captured in cycle 200 finds no slot and
        reads the cache before the cache holds store 5.
@@ -58,7 +59,7 @@ runs of the testbench (T), follow in the second table.
      - high
      - Retire waits until no store of the region is in the store check and no load of the region is
        in a load pipeline; rollback has its own handshake.
-     - bench run ``test=retire``; pipeline model
+     - bench run ``test=retire``
    * - R7
      - With the macro's own address latch counted as a further stage, the response is valid in cycle
        5 and the inversion flag in cycle 5 (limit 4).
@@ -88,7 +89,7 @@ runs of the testbench (T), follow in the second table.
        displaces a write and the second leaves the next write nowhere to go.
      - medium
      - While a port's write buffer holds data its ready is low. See N1 for the buffer depth.
-     - bench run ``test=inversion``; pipeline model
+     - bench run ``test=inversion``
 
 .. list-table:: Faults found while writing the specification
    :header-rows: 1
@@ -105,7 +106,7 @@ runs of the testbench (T), follow in the second table.
        single-entry buffer and a new write.
      - medium
      - The write buffer has two entries.
-     - bench run ``test=inversion``; pipeline model
+     - bench run ``test=inversion``
    * - N2
      - A store half carries no region, so the own-region replay cause, the rollback of the store
        check's stages and the retire check cannot tell a store's region.
@@ -119,7 +120,7 @@ runs of the testbench (T), follow in the second table.
      - high
      - Retire also waits until no load of the region was accepted in the last three cycles, and the
        core sends no load or half of a region after offering its retire.
-     - bench run ``test=retire``; pipeline model
+     - bench run ``test=retire``
    * - N4
      - Retire ready computed combinationally from ``rg_retire_end`` is an input-to-output path of
        about 190 ps after the port budgets.
