@@ -333,7 +333,8 @@ Replay causes
 ~~~~~~~~~~~~~
 
 ``ldp_resp_cause[1:0]`` is the cause above, and ``ldp_resp_cause[2]`` is set when the match belongs
-to the load's own region. A replay for partial cover or a differing page tag against a store of an
+to the load's own region. A store of a retired region never belongs to the load's own region, even
+where a younger region holds its id again. A replay for partial cover or a differing page tag against a store of an
 older region clears when that store commits. The same conflict against a store of the load's own
 region cannot clear, because that store commits only after the region retires, so the core must roll
 the region back. A replay for data not present clears when the data half arrives.

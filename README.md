@@ -32,7 +32,7 @@ typical-only macro view, so every timing figure is an estimate.
 | cell audit | zero banned, SLVT <= 25% | zero banned, SLVT 8.2% of placed logic | met at placement, routed audit open | `make check-kit` on 3_place.odb |
 | mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 95% (19 of 20) | met | `signoff run --only mutants`, runs/bench_mutants.rst (8bbb694) |
 | coverage | 90% lines and branches | not run | open | none |
-| protocol models (Murphi) | run outside CI | not landed yet | open | none |
+| protocol models (Murphi) | pass, each under 5 minutes | messages 5,610,320 states (187 s), pipeline configurations pass | met; counterexamples not yet bench runs | `make model`, doc/models.rst |
 | sign-off | SIGNOFF PASS | `--only lock,design,bench,mutants` and `--early` on the placed database: PARTIAL, every check run passes | open (no full run yet) | CI |
 
 ## Building and testing
@@ -48,11 +48,12 @@ the project's own checks, and closes with a line `N passed, N failed`.
 | `make synth` | synthesis on the restricted list (build/synth/midships_stb.v) |
 | `make place-global`, `make place` | floorplan, power grid, scan swap, global and detailed placement |
 | `make bench` | the testbench, every run, on the RTL |
+| `make model` | the two Murphi models (outside CI) |
 | `make ci` | everything CI runs |
 
 Tools the project needs, all installed on the machine: `signoff` (the sign-off command; only its
 SIGNOFF PASS signs the design off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, KLayout, and Tcl with tcllib. The kit is the ASAP7 platform of
+Verilog, KLayout, Tcl with tcllib, and rumur for `make model`. The kit is the ASAP7 platform of
 OpenROAD-flow-scripts, read where it lies ($FLOW_HOME, $PDK_ROOT). `build/` is a scratch folder;
 every result is rebuilt from committed files.
 
@@ -61,4 +62,5 @@ every result is rebuilt from committed files.
 - doc/interface.rst: ports, handshakes, visibility and ordering rules, registers.
 - doc/plan.rst: units, pipelines, memories, size, floorplan, clocking and power.
 - doc/design_review.rst: faults found in the plan, their fixes and the tests that cover them.
+- doc/models.rst: the protocol models, their results and the scenarios they found.
 - runs/: the runs that decided something, with a table.
