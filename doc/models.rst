@@ -45,11 +45,12 @@ Size
      - 2
      - 2, loads read both
 
-The two words share a page offset, so a load always matches a store of the other word and gets the
-replay for a differing tag, and they lie in different lines, so they cut a line write. Two regions
-are the fewest at which a store of an older region and a store of the load's own region can be
-told apart. The record keeps page tag bits [19:12] only; the models give the two words different
-bits there, because a false hit from equal bits is only a needless rollback.
+The two words share a page offset, so a store of one word matches a load of the other and gives the
+replay for a differing tag. They lie in different lines, so a store of the other word cuts a line
+write. Two regions are the fewest at which a store of an older region and a store of the load's own
+region can be told apart. The record keeps only page tag bits [19:12], and the models give the two
+words different bits there, because a false hit from equal bits costs no more than a needless
+rollback.
 
 Message model
 -------------
@@ -59,60 +60,61 @@ The core keeps a program order. It allocates sequence numbers within the window 
 place in program order, so a load runs ahead of every older half not yet sent. It opens regions,
 offers retire for the oldest one once its halves are sent and its loads have answered, and rolls a
 region back only on an inversion report or an own-region replay. The block answers every message at
-once, with one exception: an inversion report travels to the core as a message of its own, because
-its four-cycle latency is what lets it cross a retire offer. A retire is an offer followed by an
+once, except that an inversion report travels to the core as a message of its own, because its
+four-cycle latency is what lets it cross a retire offer. A retire is an offer followed by an
 acceptance, and a rollback of the offered region withdraws the offer. Commit merges the next
 committable store into the open line, the line write goes out at a free moment, and the slots are
 freed only after the cache has the line, which is the LINE_HOLD rule at this level.
 
 It checks, as assertions in the message handlers and as invariants:
 
-- a load's match is the youngest older visible store, found again from the core's own list;
-- a cache read never misses a committed store;
-- no region retires while it holds a load that returned a value an older store has since changed;
-- commit goes in sequence order, slots lie in the window of ``st_free_seq``, a half never lands in a
-  slot that holds another number, and each record belongs to one finished load;
-- a message that the receiving state does not expect is an error (a second half, a half outside the
-  window or for a closed region, a report for a closed region or a load of another region);
-- every replay clears: the core may stop issuing at any moment, after which the model must reach
+- A load's match is the youngest older visible store, found again from the core's own list.
+- A cache read never misses a committed store.
+- No region retires while it holds a load that returned a value an older store has since changed.
+- Commit goes in sequence order, slots lie in the window of ``st_free_seq``, a half never lands in a
+  slot that holds another number, and each record belongs to one finished load.
+- A message that the receiving state does not expect is an error (a second half, a half outside the
+  window or for a closed region, a report for a closed region or a load of another region).
+- Every replay clears. The core may stop issuing at any moment, after which the model must reach
   the empty state. Rumur reports a state from which no rule makes progress as a deadlock, and the
   liveness property "every replay clears" holds if a state without a waiting replay can always be
   reached.
 
-Among the drained states, a replay against a store of an older region clears once that store
-commits. One against a store of the load's own region stays until the core rolls the region back,
-so the core is told through the own-region bit.
+Once the core has stopped, a replay against a store of an older region clears when that store
+commits. A replay against a store of the load's own region stays until the core rolls the region
+back, which the core learns from the own-region bit.
 
 It leaves out cycles, the second load port, the line closing after five stores, CTRL.MERGE = 0,
-bytes within a line, resets and the registers. At two records and two loads no load can starve for
-a record, so the core's reserve of eight records is not modeled. A region holds at most as many
-loads as a port has records, which the translator guarantees.
+bytes within a line, resets and the registers. At most one report is in flight, because the block
+takes no store address while the core has not yet taken the last report. At two records and two
+loads no load can starve for a record, so the core's reserve of eight records is not modeled. A
+region holds at most as many loads as a port has records, which the translator guarantees.
 
 Pipeline model
 --------------
 
-One rule advances every stage by one cycle. Its parameters are the core's inputs in that cycle: a
-load on each port, one store half, one of open, rollback, rollback with open, an early retire offer
-or ``lw_ready``. The model holds the slots with their data and tag memories and the store write
-registers, both load pipelines in cycles 1 to 4, the records, the recovery memories with their
-two-entry write buffers, the store check in cycles 1 to 4, commit with the open line, the line write
-and the LINE_HOLD count, the delay of ``st_free_seq``, and region control with its registered retire
-ready. Only the stalls and bypasses of the plan are present: the recovery read wins over a record
-write, the buffer is bypassed by the youngest entry of the record read, and a load port drops ready
-while its buffer holds data.
+One rule advances every stage by one cycle. Its parameters are the core's inputs in that cycle,
+which are a load on each port, one store half, and one of open, rollback, rollback with open, an
+early retire offer or ``lw_ready``. The model holds the slots with their data and tag memories and
+the store write registers, both load pipelines in cycles 1 to 4, the records, the recovery memories
+with their two-entry write buffers, the store check in cycles 1 to 4, commit with the open line, the
+line write and the LINE_HOLD count, the delay of ``st_free_seq``, and region control with its
+registered retire ready. Only the stalls and bypasses of the plan are present. The recovery read
+wins over a record write, a read takes the youngest buffer entry of its record, and a load port
+drops ready while its buffer holds data.
 
 For each load the model computes, in the cycle of acceptance and from the core's list of stores, the
 outcome, cause, own-region bit and data that the interface specification gives it, and compares the
 response with them in cycle 4. For each store address it computes the set of records that the
 specification says are hit, removes the records of regions rolled back since, and compares the
-report in cycle 4 with that set: a report must appear when the set is not empty, must name a member
-of it, the oldest region, and port 0 when both ports hold a hit of that region. It further checks
-that the recovery data read for a report is the load's own (no lost write), that retire never
-releases a record a store check still needs, that no load of a retiring region is still in the
-pipeline, that no region retires in or after the cycle of a report against it, and that a cache
-read is issued only where the cache already has every committed line. Covers show that every meeting
-of the interface specification, section Where requests meet, occurs, except two stores to one byte
-of a line, which is a matter of the line buffer's datapath.
+report in cycle 4 with that set. A report must appear when the set is not empty, and it must name a
+member of the set, of the oldest region, on port 0 when both ports hold a hit of that region. It
+further checks that the recovery data read for a report is the load's own (no lost write), that
+retire never releases a record a store check still needs, that no load of a retiring region is still
+in the pipeline, that no region retires in or after the cycle of a report against it, and that a
+cache read is issued only where the cache already has every committed line. Covers show that every
+meeting of the interface specification, section Where requests meet, occurs, except two stores to
+one byte of a line and the register accesses, which the model does not hold.
 
 Rumur copies the state for every combination of inputs, so we keep the inputs narrow. The core
 sends at most one store half a cycle, the cache accepts a line write only in a cycle without region
@@ -166,17 +168,18 @@ allocated), because at two records the interface's bound of three free records n
 port. The specification's bound is the worst case of that count, so it accepts a subset of the
 transfers that the model accepts, and every result here holds for it.
 
-The pipeline model leaves out longer programs and so longer runs of one line, loads of one byte
-(no load misses a store by its mask), a store address and data half in one cycle, bytes within a
-line, the eight-cycle bound on a line write, the commit read and merge as two stages (the model
-merges in the cycle of the read), resets, the registers and the record reserve.
+The pipeline model leaves out longer programs and so longer runs of one line, loads of one byte (no
+load misses a store by its mask), a store address and data half in one cycle, a line write accepted
+in a cycle with region control, bytes within a line, the eight-cycle bound on a line write, the
+commit read and merge as two stages (the model merges in the cycle of the read), resets, the
+registers and the record reserve.
 
 Results
 -------
 
-``make model`` on the shared 15-core machine, two threads a run; the figures come from one run and
-vary with the load on the machine. The whole target takes about 13 minutes, of which compiling the
-19 checkers, two at a time, is about four.
+The figures come from one ``make model`` on a 15-core machine busy with other jobs, with two
+threads a run, and vary with the load on the machine. The whole target took 15 minutes, of which
+compiling the 19 checkers, two at a time, took about four and a half.
 
 .. list-table::
    :header-rows: 1
@@ -188,23 +191,23 @@ vary with the load on the machine. The whole target takes about 13 minutes, of w
    * - messages
      - pass
      - 5,610,320
-     - 187
+     - 197
    * - pipeline-ports
      - pass
      - 825,523
-     - 146
+     - 151
    * - pipeline-commit
      - pass
      - 208,080
-     - 31
+     - 35
    * - pipeline-recovery
      - pass
      - 699,647
-     - 121
+     - 130
    * - pipeline-no-lag
      - pass
      - 259,650
-     - 41
+     - 44
 
 The other 14 runs each break one rule and must fail with a named error, which shows that the check
 can fail. With two threads the search order varies, so a run may print a different trace of the same
@@ -266,38 +269,38 @@ Findings and decisions
   design review each fail a model when their fix is taken out, and so do R1 to R6, R11, N1 and N3.
 - The own-region bit must come only from stores that have not retired. A retired store still held
   by its line write keeps the id of its region, and once the ring reuses that id a younger load
-  would see it as its own. The interface specification, section Replay causes, says "the match
-  belongs to the load's own region", which is right for regions but not for ids; we propose to add
-  that a store of a retired region never belongs to the load's own region, even where a younger
-  region holds its id.
+  would see it as its own. The interface specification, section Replay causes, states that a
+  store of a retired region never belongs to the load's own region.
 - Data present must be taken from the cycle 1 compare of the load. A present bit read in cycle 2
   would forward a data half accepted in the cycle after the load, whose memory write lands on the
   same edge as the load's read.
-- The three-cycle lag of ``st_free_seq`` is margin. With it, no half ever reaches a slot in the cycle
-  in which a load reads the slot's earlier store. Without it this happens (3,052 times in the
+- The three-cycle lag of ``st_free_seq`` is margin. With it, no half ever reaches a slot in the
+  cycle in which a load reads the slot's earlier store. Without it this happens (3,052 times in the
   nolag run) and is harmless, because the store write register writes the memory one cycle after
   the half and a read and write of one word in one cycle return the old word. We keep the lag.
-- The message model needs two decisions to make progress checkable: the core rolls back only on a
-  report or an own-region replay, and it may stop issuing at any time, after which every region must
-  retire or roll back. A core that rolls back at will would hide every livelock.
+- Progress is checkable in the message model only because the core rolls back on nothing but a
+  report or an own-region replay, and because it may stop issuing at any time, after which every
+  region must retire or roll back. A core that rolls back at will would hide every livelock.
 - Region ids matter only through their ring order, so both models rename them after each retire to
   keep the oldest open region at id 0, and the pipeline model orders its interchangeable load
   entries. A memory word that no held store owns and no load will read is dropped from the state.
-  These steps cut the states by about four without losing a behavior.
+  These steps lose no behavior and keep every run within the time limit.
 
 Bench scenarios
 ---------------
 
-Each counterexample below is a directed run. Cycles count from 1 at the first transfer after reset.
-W is a word, W2 a word of the same page offset with another page tag, and "all bytes" is a mask of
-0xFF. Where a scenario comes from the message model, the cycles are the earliest the interface
-specification allows.
+Each counterexample below is a directed run. Cycles count from 1 at the first transfer after reset,
+a store number is taken when its region is open, and a retire offered in cycle k is accepted in
+cycle k + 1 at the earliest. W is a word, W2 a word of the same page offset with another page tag,
+and "all bytes" is a mask of 0xFF. Where a scenario comes from the message model, the cycles are the
+earliest that the interface specification allows.
 
 Report against a region offered for retire (V1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
@@ -309,27 +312,40 @@ Report against a region offered for retire (V1)
      - st_addr
      - seq 0, W, all bytes, region 0
    * - 3
-     - ld0, st_data
-     - load W, all bytes, position 2, region 0; data of seq 0
+     - ld0
+     - load W, all bytes, position 2, region 0
+   * - 3
+     - st_data
+     - data of seq 0
    * - 4
      - st_addr
-     - seq 1, W, all bytes, region 0 (hits the load, whose read is not yet known)
+     - seq 1, W, all bytes, region 0, which hits the load while its read is not yet known
    * - 7
-     - ld0, st_data, rg_open
-     - response forwarded with the data of seq 0; data of seq 1; seq 2, region 1
+     - ld0
+     - response forwarded with the data of seq 0
+   * - 7
+     - st_data
+     - data of seq 1
+   * - 7
+     - rg_open
+     - seq 2, region 1
    * - 8
-     - inv, rg_retire
-     - report of region 0, port 0, with the load's bundle; retire of region 0 with end 2 offered
+     - inv
+     - report of region 0, port 0, with the load's bundle
+   * - 8
+     - rg_retire
+     - region 0 offered with end 2, the core having seen no report yet
    * - 9 on
      - rg_retire
-     - ready stays low; a rollback of region 0 from cycle 9 on is accepted and region 0 never
-       retires
+     - ready stays low, a rollback of region 0 is accepted, and region 0 never retires
+
 
 Retire next to a late store address (R6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
@@ -338,114 +354,62 @@ Retire next to a late store address (R6)
      - rg_open
      - seq 0, region 0
    * - 2
-     - st_addr, rg_open
-     - seq 0, W, all bytes, region 0; seq 1, region 1
+     - st_addr
+     - seq 0, W, all bytes, region 0
+   * - 2
+     - rg_open
+     - seq 1, region 1
    * - 3
-     - st_data, rg_retire
-     - data of seq 0; retire of region 0 with end 1 offered, accepted in cycle 5
+     - st_data
+     - data of seq 0
+   * - 4
+     - rg_retire
+     - region 0 offered with end 1 and accepted in cycle 5
    * - 5
-     - ld0, st_data
-     - load W, all bytes, position 2, region 1; data of seq 1
+     - ld0
+     - load W, all bytes, position 2, region 1
+   * - 5
+     - st_data
+     - data of seq 1
    * - 6
-     - st_addr, rg_open
-     - seq 1, W, all bytes, region 1; seq 2, region 2
+     - st_addr
+     - seq 1, W, all bytes, region 1
+   * - 6
+     - rg_open
+     - seq 2, region 2
    * - 8
      - rg_retire
-     - retire of region 1 with end 2 offered before the load has answered
+     - region 1 offered with end 2 before the load has answered
    * - 9
      - ld0
      - response forwarded with the data of seq 0
    * - 9, 10
      - rg_retire
-     - ready low (store address of region 1 in cycle 6)
-   * - 10 on
-     - inv, rg_retire
-     - report of region 1, port 0; ready stays low until region 1 is rolled back
+     - ready low, because a store address of region 1 came in cycle 6
+   * - 10
+     - inv
+     - report of region 1, port 0
+   * - 11 on
+     - rg_retire
+     - ready low until region 1 is rolled back
+
 
 Retire next to a late load (N3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-
-   * - Cycle
-     - Port
-     - Transfer or expected output
-   * - 1, 2
-     - rg_open
-     - seq 0, region 0; seq 1, region 1
-   * - 3
-     - st_addr
-     - seq 1, W, all bytes, region 1
-   * - 4
-     - st_addr
-     - seq 0, W, all bytes, region 0
-   * - 7
-     - st_data, rg_retire
-     - data of seq 0; retire of region 0 with end 1 offered, accepted in cycle 9
-   * - 10
-     - ld0, st_data, rg_open
-     - load W, all bytes, position 2, region 1; data of seq 1; seq 2, region 2
-   * - 11
-     - rg_retire
-     - retire of region 1 with end 2 offered while the load is in the pipeline
-   * - 12, 13
-     - rg_retire
-     - ready low; retire of region 1 no earlier than cycle 14
-   * - 14
-     - ld0
-     - response forwarded with the data of seq 1
-
-Two report reads meeting two record writes (R11, N1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
      - Transfer or expected output
    * - 1
      - rg_open
-     - seq 0, region 0 (seq 0 and 1 in region 0)
-   * - 3
-     - ld0
-     - load L1, W, all bytes, position 2, region 0; response in cycle 7 is cache
-   * - 5
-     - st_data
-     - data of seq 0
-   * - 6
-     - st_addr
-     - seq 1, W, byte 1, region 0 (hits L1)
-   * - 7
-     - ld0, st_addr
-     - load L2 like L1; seq 0, W, all bytes, region 0 (hits L1)
-   * - 8
-     - ld0
-     - load L3 like L1; L2's recovery write meets the read for seq 1 and waits in the buffer
-   * - 9
-     - ld0
-     - ready low; L3's recovery write meets the read for seq 0 and takes the second entry
-   * - 10, 11
-     - inv
-     - reports of region 0, port 0, both with L1's bundle
-   * - later
-     - ld0
-     - ready high once the buffer has drained; a report against L2 or L3 (give them a word of
-       their own and a later store to it) carries their bundles
-
-Loads around the end of LINE_HOLD (R5)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Port
-     - Transfer or expected output
-   * - 1, 2
+     - seq 0, region 0
+   * - 2
      - rg_open
-     - seq 0, region 0; seq 1, region 1
+     - seq 1, region 1
    * - 3
      - st_addr
      - seq 1, W, all bytes, region 1
@@ -453,32 +417,137 @@ Loads around the end of LINE_HOLD (R5)
      - st_addr
      - seq 0, W, all bytes, region 0
    * - 7
-     - st_data, rg_retire
-     - data of seq 0; retire of region 0 with end 1, accepted in cycle 9
+     - st_data
+     - data of seq 0
+   * - 8
+     - rg_retire
+     - region 0 offered with end 1 and accepted in cycle 9
    * - 10
-     - st_data, rg_retire
-     - data of seq 1; retire of region 1 with end 2 offered
+     - ld0
+     - load W, all bytes, position 2, region 1
+   * - 10
+     - st_data
+     - data of seq 1
+   * - 10
+     - rg_open
+     - seq 2, region 2
+   * - 12
+     - rg_retire
+     - region 1 offered with end 2 while the load is in the pipeline
+   * - 12, 13
+     - rg_retire
+     - ready low, so region 1 retires no earlier than cycle 14
+   * - 14
+     - ld0
+     - response forwarded with the data of seq 1
+
+
+Two report reads meeting two record writes (R11, N1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Cycle
+     - Port
+     - Transfer or expected output
+   * - 1
+     - rg_open
+     - seq 0, region 0, which takes seq 0 and 1
+   * - 3
+     - ld0
+     - load L1, W, all bytes, position 2, region 0
+   * - 5
+     - st_data
+     - data of seq 0
+   * - 6
+     - st_addr
+     - seq 1, W, byte 1, region 0, which hits L1
+   * - 7
+     - ld0
+     - response of L1 is cache
+   * - 7
+     - ld0
+     - load L2 like L1
+   * - 7
+     - st_addr
+     - seq 0, W, all bytes, region 0, which hits L1
+   * - 8
+     - ld0
+     - load L3 like L1, while L2's recovery write meets the read for seq 1 and waits in the buffer
+   * - 9
+     - ld0
+     - ready low, while L3's recovery write meets the read for seq 0 and takes the second entry
+   * - 10
+     - inv
+     - report of region 0, port 0, with L1's bundle
+   * - 11
+     - inv
+     - report of region 0, port 0, with L1's bundle
+   * - later
+     - ld0
+     - ready high once the buffer has drained, and a report against L2 or L3 carries its own bundle
+       (give them a word of their own and a later store to it)
+
+
+Loads around the end of LINE_HOLD (R5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Cycle
+     - Port
+     - Transfer or expected output
+   * - 1
+     - rg_open
+     - seq 0, region 0
+   * - 2
+     - rg_open
+     - seq 1, region 1
+   * - 3
+     - st_addr
+     - seq 1, W, all bytes, region 1
+   * - 4
+     - st_addr
+     - seq 0, W, all bytes, region 0
+   * - 7
+     - st_data
+     - data of seq 0
+   * - 8
+     - rg_retire
+     - region 0 offered with end 1 and accepted in cycle 9
+   * - 10
+     - st_data
+     - data of seq 1
    * - 11
      - lw
-     - line of seq 0 valid, lw_ready low
+     - line of seq 0 valid with lw_ready low
+   * - 11
+     - rg_retire
+     - region 1 offered with end 2 and accepted in cycle 12
    * - 12
      - lw
      - lw_ready high, line of seq 0 accepted
    * - 14
      - lw
-     - line of seq 1 accepted (a = 14)
+     - line of seq 1 accepted, so a = 14
    * - 17
      - ld0
-     - load W, all bytes, position 2: forwarded with the data of seq 1 (a + LINE_HOLD - 1)
+     - load W, all bytes, position 2, forwarded with the data of seq 1 (cycle a + LINE_HOLD - 1)
    * - 18
      - ld0
-     - the same load: response cache, and the cache returns the line of cycle 14
+     - the same load gets cache, and the cache returns the line accepted in cycle 14
+
 
 Data half in the cycle after the load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
@@ -497,47 +566,60 @@ Data half in the cycle after the load
      - data of seq 0
    * - 7
      - ld1
-     - response replay, cause 4 (data not present, own region)
+     - response replay with cause 4 (data not present, own region)
+
 
 Retired store under a reused region id (T1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
      - Transfer or expected output
    * - 1
      - rg_open
-     - seq 0, region 0 (seq 0 and 1 in region 0)
+     - seq 0, region 0, which takes seq 0 and 1
    * - 2
      - st_addr
      - seq 0, W, all bytes, region 0
    * - 3
      - st_addr
      - seq 1, W, byte 1, region 0
-   * - 5, 6
-     - st_data, rg_open
-     - data of seq 0 and seq 1; seq 2, region 1 in cycle 6
-   * - 8
+   * - 5
+     - st_data
+     - data of seq 0
+   * - 6
+     - st_data
+     - data of seq 1
+   * - 6
+     - rg_open
+     - seq 2, region 1
+   * - 7
      - rg_retire
-     - retire of region 0 with end 2 accepted; lw_ready held low from here, so both stores stay
-       held
+     - region 0 offered with end 2 and accepted in cycle 8
+   * - 8 on
+     - lw
+     - lw_ready low, so both stores stay held
    * - 9 to 11
      - rg_open
-     - seq 2 three times: regions 2, 3 and 4, the last with id 0 again (opened after region 1 retires
-       if four are open)
-   * - next
+     - seq 2 three times, regions 2, 3 and 4, the last with id 0 again
+   * - 12
      - ld0
-     - load W, all bytes, position 2, region 4: response replay, cause 1 (partial cover, bit 2
-       clear)
+     - load W, all bytes, position 2, region 4
+   * - 16
+     - ld0
+     - response replay with cause 1 (partial cover, bit 2 clear)
+
 
 Store address after the load's version has been freed (R1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
@@ -549,30 +631,40 @@ Store address after the load's version has been freed (R1)
      - st_addr
      - seq 0, W, all bytes, region 0
    * - 3
-     - st_data, rg_open
-     - data of seq 0; seq 1, region 1
+     - st_data
+     - data of seq 0
+   * - 3
+     - rg_open
+     - seq 1, region 1
    * - 4
      - st_data
      - data of seq 1
    * - 5
      - ld0
-     - load W, byte 0, position 2, region 1; response in cycle 9 forwarded with the data of seq 0
+     - load W, byte 0, position 2, region 1
    * - 6
      - rg_retire
-     - retire of region 0 with end 1; seq 0 commits, its line is accepted in cycle a and freed at
-       the end of a + 4
-   * - after a + 7
+     - region 0 offered with end 1, so seq 0 commits
+   * - 9
+     - ld0
+     - response forwarded with the data of seq 0
+   * - a
+     - lw
+     - line of seq 0 accepted, freed at the end of cycle a + 4
+   * - a + 5
      - st_addr
-     - seq 1, W, all bytes, region 1, once ``st_free_seq`` has passed seq 0
-   * - four cycles later
+     - seq 1, W, all bytes, region 1
+   * - a + 9
      - inv
      - report of region 1, port 0, with the load's bundle
+
 
 Lone retired store (R2)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
@@ -580,88 +672,121 @@ Lone retired store (R2)
    * - 1
      - rg_open
      - seq 0, region 0
-   * - 2, 3
-     - st_addr, st_data
-     - seq 0, W, byte 1, region 0; its data
+   * - 2
+     - st_addr
+     - seq 0, W, byte 1, region 0
+   * - 3
+     - st_data
+     - data of seq 0
    * - 4
      - rg_retire
-     - retire of region 0 with end 1, accepted in cycle 5; no further store
+     - region 0 offered with end 1 and accepted in cycle 5, with no store after it
    * - by 13
      - lw
-     - line of seq 0 valid, with lw_ready high throughout
+     - line of seq 0 valid, lw_ready high throughout
+
 
 Repeated replays (R3)
 ~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
      - Transfer or expected output
-   * - 1, 2
-     - rg_open, st_addr
-     - seq 0, region 0; seq 0, W, all bytes, region 0, with no data half yet
-   * - 3, 8, 13, ...
+   * - 1
+     - rg_open
+     - seq 0, region 0
+   * - 2
+     - st_addr
+     - seq 0, W, all bytes, region 0, data half held back
+   * - 3, 8, 13 and on
      - ld0
-     - load W, all bytes, position 1, region 0, sent again after each response, 70 times: each
-       response is replay, cause 4, and ld0_ready never stays low
+     - load W, all bytes, position 1, region 0, sent again after each response, 70 times, each
+       accepted in the cycle offered and answered with replay, cause 4
    * - then
-     - st_data, ld0
-     - data of seq 0; the next load is forwarded
+     - st_data
+     - data of seq 0
+   * - then
+     - ld0
+     - the same load, forwarded
+
 
 Own-region replay (R4)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
      - Transfer or expected output
-   * - 1, 2
+   * - 1
      - rg_open
-     - seq 0, region 0; seq 1, region 1
+     - seq 0, region 0
+   * - 2
+     - rg_open
+     - seq 1, region 1
    * - 3
      - st_addr
      - seq 0, W, all bytes, region 0
-   * - 4, 5
+   * - 4
      - st_data
-     - data of seq 0 and seq 1
+     - data of seq 0
+   * - 5
+     - st_data
+     - data of seq 1
    * - 6
      - st_addr
      - seq 1, W2, all bytes, region 1
    * - 7
      - ld0
-     - load W, all bytes, position 2, region 1; response in cycle 11 is replay, cause 6 (tag differs,
-       own region)
+     - load W, all bytes, position 2, region 1
+   * - 11
+     - ld0
+     - response replay with cause 6 (page tag differs, own region)
    * - then
-     - rg_retire, rg_rollback
-     - region 0 retires and commits; the load keeps replaying with cause 6 until region 1 is rolled
-       back
+     - rg_retire
+     - region 0 retires and seq 0 commits, while the load, sent again, keeps cause 6 until region 1
+       is rolled back
+
 
 Records held by a younger region (T2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Cycle
      - Port
      - Transfer or expected output
-   * - 1, 2
-     - rg_open, st_addr
-     - seq 0, region 0; seq 0, W, all bytes, region 0, data not yet sent
+   * - 1
+     - rg_open
+     - seq 0, region 0
+   * - 2
+     - st_addr
+     - seq 0, W, all bytes, region 0, data half held back
    * - 3
      - ld0
-     - load L0, W, byte 0, position 1, region 0; response replay, cause 4
-   * - 4, 5
-     - rg_open, st_data
-     - seq 1, region 1; data of seq 0
-   * - 6 on
+     - load L0, W, byte 0, position 1, region 0
+   * - 4
+     - rg_open
+     - seq 1, region 1
+   * - 5
+     - st_data
+     - data of seq 0
+   * - 7
      - ld0
-     - loads of regions 1 to 3 that complete, until eight records of port 0 are free
+     - response of L0 is replay, cause 4
+   * - 8 on
+     - ld0
+     - loads of regions 1 to 3 that complete and keep their records, until eight records of port 0
+       are free
    * - then
      - ld0
-     - L0 sent again is accepted and forwarded; no load of a younger region is sent while fewer than
-       eight records are free
+     - L0 sent again is accepted and forwarded, and no load of a younger region is sent while fewer
+       than eight records are free

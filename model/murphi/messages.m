@@ -337,7 +337,7 @@ begin
     end;
   end;
 
-  -- record keeps what the load read; a replay releases it
+  -- record of what the load read, released at once by a replay
   if outcome != REPLAY | FAULT = FAULT_REPLAY_KEEPS then
     rec[index].valid := true;
     rec[index].load := i;
@@ -560,7 +560,7 @@ begin
     end;
   end;
 
-  -- records, responses and reports of the removed regions
+  -- records and reports of the removed regions
   for rr : record_t do
     if rec[rr].valid then
       if kill[rec[rr].region] then
@@ -635,7 +635,7 @@ begin
 end;
 
 -- Region ids matter only through their ring order, so after a retire every id
--- is renamed to keep the oldest open region at id 0. This halves the states.
+-- is renamed to keep the oldest open region at id 0.
 procedure rename_regions();
 var
   shift : region_t;
@@ -788,8 +788,8 @@ ruleset k : slot_t do
 end;
 
 -- A load is sent at its place in program order, so it runs ahead of every older
--- store half not yet sent. Loads read word A, byte 0 or both bytes; other
--- choices add no case.
+-- store half not yet sent. Loads read word A, byte 0 or both bytes, because the
+-- other choices add no case.
 ruleset i : load_t; m : mask_t do
   rule "load request"
     !drain & load[i].state = IDLE & m != 2 & core_open > 0 & !(retire_offer & core_open = 1)

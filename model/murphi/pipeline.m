@@ -245,11 +245,6 @@ begin
   return ring_pos(r, core_oldest) < core_open;
 end;
 
-function rg_is_open(r : region_t) : boolean;
-begin
-  return ring_pos(r, rg_oldest) < rg_open;
-end;
-
 function core_newest() : region_t;
 begin
   return (core_oldest + core_open - 1) % REGIONS;
@@ -556,7 +551,8 @@ begin
 end;
 
 -- A core may offer retire while loads of the region are still in the load
--- pipeline, taking the risk of a late replay; the block must cope with it.
+-- pipeline. It takes the risk of a late replay, and the block must still keep
+-- its rules.
 function retire_allowed(early : boolean) : boolean;
 var r : region_t;
 begin
@@ -597,7 +593,7 @@ begin
 end;
 
 -- Region ids matter only through their ring order, so after a retire every id
--- is renamed to keep the oldest open region at id 0. This halves the states.
+-- is renamed to keep the oldest open region at id 0.
 function rename(r : region_t) : region_t;
 begin
   return ring_pos(r, core_oldest);
@@ -688,7 +684,7 @@ begin
 end;
 
 -- The core's load entries are interchangeable, so after every cycle they are
--- put in order of state, port, position and region. This halves the states.
+-- put in order of state, stage, port, position and region.
 function load_key(i : load_t) : 0..255;
 var stage : 0..4;
 begin
@@ -1662,7 +1658,8 @@ begin
   end;
   free_hist[1] := old_head;
 
-  -- A memory word that no held store owns and no load will read is dead.
+  -- Drop memory words that no held store owns and no load will read, so that
+  -- dead contents do not multiply the states.
   for k : slot_t do
     if !slot[k].held & !(exists p : port_t do cmp[p].valid & cmp[p].match[k] end) then
       undefine data_mem[k];
