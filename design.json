@@ -61,7 +61,8 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,7 +7,8 @@ written. The protocol models (doc/models.rst) also fail when the fixes of R1 to 
 V1, T1 and T2 are taken out; their counterexamples are written as bench scenarios there and have not
 yet become bench runs, so the table names the bench runs that cover each fault today. The last column names the test or run that covers the fix. Faults found later, while the
 specification was written (N), by a second review of the changed architecture (V) and by the first
-runs of the testbench (T), follow in the second table.
+runs of the testbench (T), follow in the second table, and cases from a later review of the plan (S)
+in the third.
 
 .. list-table:: Faults in the plan
    :header-rows: 1
@@ -172,14 +173,61 @@ runs of the testbench (T), follow in the second table.
        a replayed load of the oldest region waits for a record that only the oldest region's retire
        would free.
      - high
-     - The core keeps eight records of each port free for the oldest region (interface, section Load
-       ready).
-     - bench runs ``test=workload`` and ``test=random``
+     - First a rule for the core to keep eight records free for the oldest region. Replaced by the
+       fix of S3, which keeps a replayed load's record for its region.
+     - bench runs ``test=workload``, ``test=random`` and ``test=review``
    * - T3
      - Ready drops below three free records and allocation takes the lowest free record, so record 63
        of each port is never allocated (a surviving mutant showed it). A port holds 63 live loads,
        not 64, and one record with its comparator is dead logic.
      - medium
-     - Open. Ready registered from the count after this cycle's allocations needs only two records in
-       hand, which would make all 64 usable; the change waits for a bench run of the 64-load case.
-     - mutant report, runs/bench_mutants.rst
+     - Ready no longer depends on records (fix of S3), so all 64 can be allocated.
+     - bench run ``test=review`` (64 loads of one region on each port)
+
+Cases from a later review of the plan were worked through the design as it then stood, at SLOTS = 96.
+
+.. list-table:: Cases from a later review of the plan
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Stores 0 to 89 of older regions are held and the next region will have stores 90 to 109. A
+       load hoisted above all of them has position 110, so ``pos - s`` exceeds 96 for every held
+       store and the load reads the cache, although stores 5 and 80 cover its word. Store 80 made its
+       check before the load existed, so no inversion follows.
+     - high
+     - A load whose position lies more than 96 past the oldest held store is replayed with cause
+       position too far (3). A core that keeps ``pos - st_free_seq`` within 96 never sees it.
+     - bench run ``test=review``
+   * - S2
+     - The core holds retire valid for region R while R's last store address is outstanding. The
+       address is accepted in cycle 0 and hits a younger load of R that read the cache, and the
+       report is valid in cycle 4. A retire accepted in cycle 4 would free R's stores before the core
+       can roll R back.
+     - high
+     - Already handled by V1: a region named by a report never retires, and the report's own cycle
+       counts. The plan's retire rule alone allowed the case.
+     - bench runs ``test=retire`` and ``test=review``
+   * - S3
+     - Region A holds all 64 records of port 0 and the first load of region B waits with valid high.
+       A's last load replays and frees its record, B's load takes it, and A's retry finds no record.
+       A cannot retire without it and B cannot retire before A, so the port hangs.
+     - high
+     - A replay keeps its record, reserved for the load's region until the region retires or is
+       rolled back, and a load takes its region's reserved record before a free one. A load that
+       finds no record is replayed with cause no record (7) instead of holding ready low, so an
+       older retry can reach the port.
+     - bench run ``test=review``
+   * - S4
+     - In cycle c load A writes the recovery memory while an inversion reads it, and A's write waits
+       in the buffer. Load B, accepted in c, meets a second read in c+1 and its write is lost, so a
+       later report carries a stale bundle address.
+     - high
+     - Already handled by N1: the buffer has two entries that reads bypass, and ready stays low while
+       the buffer holds data.
+     - bench runs ``test=inversion`` and ``test=review``

@@ -266,7 +266,7 @@ rollback rewinds the count to the id rolled back (the next open reuses it).
   rise no earlier than the cycle after valid rises, and it is low in the cycle after a retire or a
   rollback is accepted. After a rollback of the region the core may drop a retire request that was
   not accepted. After retire the region's stores
-  are committable and its load records are released. The core must not send a load or a store half
+  are committable and its load records are freed. The core must not send a load or a store half
   of a region after it has offered the region's retire.
 - **Rollback.** ``rg_rollback_ready`` is high in every cycle outside reset. A rollback of region r
   accepted in cycle k removes, at the end of cycle k, every store from r's first sequence number to
@@ -313,6 +313,12 @@ and whose byte mask overlaps the load's. The page tag is not part of the match.
    * - Condition
      - Outcome
      - Cause
+   * - no record is free for the load (see Load records)
+     - replay (2)
+     - no record (7)
+   * - the load position lies more than 96 past the oldest held store (see below)
+     - replay (2)
+     - position too far (3)
    * - no match
      - cache (0)
      - 0
@@ -329,39 +335,71 @@ and whose byte mask overlaps the load's. The page tag is not part of the match.
      - forwarded (1)
      - 0
 
+Let F be the oldest sequence number held at the start of cycle u+1, or the next number after the
+newest freed store when none is held. A load whose position gives ``pos - F > 96`` could have older
+stores that are not yet sent and would take the slots of held ones, so no version it finds can be
+trusted. Such a load is replayed for position too far. A core that keeps ``pos - st_free_seq`` within
+96 in the cycle of the request never sees this cause, because ``st_free_seq`` never runs ahead of F.
+
 Replay causes
 ~~~~~~~~~~~~~
 
-``ldp_resp_cause[1:0]`` is the cause above, and ``ldp_resp_cause[2]`` is set when the match belongs
-to the load's own region. A store of a retired region never belongs to the load's own region, even
-where a younger region holds its id again. A replay for partial cover or a differing page tag against a store of an
-older region clears when that store commits. The same conflict against a store of the load's own
-region cannot clear, because that store commits only after the region retires, so the core must roll
-the region back. A replay for data not present clears when the data half arrives.
+.. list-table::
+   :header-rows: 1
+
+   * - ldp_resp_cause
+     - Meaning
+     - Clears
+   * - 0, 1, 2
+     - data not present, partial cover, page tag differs, against a store of an older region
+     - when the data half arrives (0), or when the store commits (1, 2)
+   * - 4, 5, 6
+     - the same against a store of the load's own region
+     - 4 when the data half arrives; 5 and 6 never, so the core must roll the region back
+   * - 3
+     - position too far
+     - when enough older stores commit
+   * - 7
+     - no record
+     - when the port frees records (see Load records)
+
+Bit 2 is set when the match belongs to the load's own region. A store of a retired region never
+belongs to the load's own region, even where a younger region holds its id again. Partial cover or a
+differing page tag against the load's own region cannot clear, because that store commits only after
+the region retires.
 
 Forwarded data
 ~~~~~~~~~~~~~~
 
 ``ldp_resp_data`` holds the match's data in the bytes of ``ldp_mask`` and zero elsewhere.
 
-Load ready
-~~~~~~~~~~
+Load records
+~~~~~~~~~~~~
 
-Each port keeps 64 load records, shared by the open regions. A replayed load of the oldest region
-needs a record again, and younger regions release theirs only after the oldest retires, so the core
-must keep records free for the oldest region: it sends a load of a younger region only while at
-least eight of the port's records are free by its own count (loads accepted, less replays and the
-records released by retire and rollback). ``ldp_ready`` is low in reset, while fewer than three of the port's
-records are free, and while the port's recovery write buffer holds data (see Records and recovery
-data). Otherwise it is high. Records are released when the response is a replay (at the end of
-cycle u+3), when the region retires and when the region is rolled back.
+Each port keeps 64 load records, shared by the open regions. A load accepted in cycle u takes a
+record of its port: one that a replay of its own region left reserved, else a free one. A record
+counts for a load accepted in cycle u when it is free or reserved for the load's region at the start
+of cycle u and the load accepted in cycle u-1 on that port did not take it. A load that finds none
+takes no record and is replayed with cause no record (7).
+
+A replay keeps the load's record, reserved for the load's region, from the end of cycle u+3. Only a
+load of that region can take it again, so a replayed load of a region always finds a record when it
+is sent again. Records, reserved or not, are freed when their region retires or is rolled back. A
+region has at most 64 loads on a port, so the oldest open region alone always finds records. Records
+held by younger regions are freed only by their rollback, since they retire after the oldest, so a
+core that gets no record for a load of the oldest open region must roll back younger regions that
+hold records on that port.
+
+``ldp_ready`` is low in reset and while the port's recovery write buffer holds data (see Records and
+recovery data). Otherwise it is high.
 
 Records and inversions
 ----------------------
 
 A store's address half accepted in cycle t is checked against the records of both ports. A record
-belongs to a load accepted in cycle t-1 or earlier on that port whose record was not released by the
-end of cycle t+1, and whose region is open. The record *hits* when all of these hold:
+belongs to a load accepted in cycle t-1 or earlier on that port whose record was not reserved by a
+replay or freed by the end of cycle t+1, and whose region is open. A load that took no record has
+none. The record *hits* when all of these hold:
 
 - the word offsets (address bits [11:3]) are equal and the byte masks overlap;
 - page tag bits [19:12] are equal (the record keeps only these bits);
@@ -374,7 +412,7 @@ If any record hits, one inversion report is valid in cycle t+4. It names the hit
 oldest in ring order, on port 0 when both ports hold a hit of that region. Between hits of one port
 and region, which one is reported is free. No report appears for a store or a load of a region whose
 rollback was accepted in cycles t to t+3. A hit on a load that was later replayed can still be
-reported, because its record lives until cycle u+3.
+reported, because its record is checked until the end of cycle u+3.
 
 Retire waits for the stores of the region to finish their check, and a region named by a report
 never retires, so the core always has the report in time to roll the region back.
@@ -526,6 +564,8 @@ Where requests meet
      - both read it; each port has its own copy of the data and tags
    * - both load ports and one store on one record port
      - records are per port; no conflict
+   * - a replay keeping its record in cycle k and a load of its region accepted in cycle k
+     - the load does not see that record; it can take it from cycle k+1
    * - store check read and load record write on one recovery memory
      - the read wins; the write waits in the port's buffer and the port's ready drops
    * - retire and rollback in one cycle

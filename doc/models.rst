@@ -265,7 +265,11 @@ fault.
 Findings and decisions
 ----------------------
 
-- The interface specification as it stands passes both models. The faults V1, T1 and T2 of the
+- The interface specification as it stood at the model runs passed both models. It changed later:
+  a replay now keeps its record reserved for the load's region, a load that finds no record is
+  replayed with cause 7 in place of a port ready held low, which replaced the core's reserve of
+  eight records (fix of T2), and a load positioned more than 96 past the oldest held store is
+  replayed with cause 3. The models were not run again with these changes. The faults V1, T1 and T2 of the
   design review each fail a model when their fix is taken out, and so do R1 to R6, R11, N1 and N3.
 - The own-region bit must come only from stores that have not retired. A retired store still held
   by its line write keeps the id of its region, and once the ring reuses that id a younger load
@@ -784,9 +788,9 @@ Records held by a younger region (T2)
      - response of L0 is replay, cause 4
    * - 8 on
      - ld0
-     - loads of regions 1 to 3 that complete and keep their records, until eight records of port 0
-       are free
+     - loads of regions 1 to 3 that complete and keep their records, until every record of port 0
+       but L0's reserved one is in use
    * - then
      - ld0
-     - L0 sent again is accepted and forwarded, and no load of a younger region is sent while fewer
-       than eight records are free
+     - a further load of region 1 is replayed with cause 7 (no record), and L0 sent again takes its
+       reserved record and is forwarded

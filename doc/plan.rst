@@ -39,8 +39,8 @@ macros and groups by them.
      - request register, age mask, youngest-older select, memory read, tag check, response
    * - u_records0, u_records1
      - record_array
-     - 64 records per port, find-first-free allocation, store comparators, release by index and by
-       region
+     - 64 records per port, allocation from the load's own reserved records or the free ones,
+       store comparators, reservation by index, free by region
    * - u_store_check
      - store_check
      - store address pipeline: record compare, hit pick, recovery read, inversion report
@@ -91,18 +91,18 @@ edge, so the memory is itself the register at the end of cycle 2.
    * - Cycle
      - Work
    * - 0
-     - request captured in the request register
+     - request captured in the request register, with the record found for its region
    * - 1
-     - record allocated (index found the cycle before); recovery data written; page offset and mask
+     - record allocated; recovery data written; page offset and mask
        compared with every slot (match, cover, present); age mask from the load position and the
-       oldest held slot; results registered
+       oldest held slot, and whether the position lies more than SLOTS past it; results registered
    * - 2
      - youngest match older than the load by two priority encoders split at the load position and a
        wrap select; the slot index drives the port's data and tag memory addresses directly; cover,
        present and region of that slot selected and registered; the record's read field is written
    * - 3
      - memory data (240 ps with the 10% derate), page tag check, outcome; response registered; a
-       replay releases the record
+       replay keeps the record reserved for the load's region
    * - 4
      - response valid at the port
 

@@ -15,7 +15,8 @@ BENCH_RUNS := \
   test=cfg_reset \
   test=registers \
   test=random,seed=1 \
-  test=random,seed=2
+  test=random,seed=2 \
+  test=review
 
 $(BENCH_BIN): $(BENCH_SOURCES) rtl/files.f
 	@mkdir -p $(BENCH_DIR)

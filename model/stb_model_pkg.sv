@@ -14,6 +14,12 @@ package stb_model_pkg;
   localparam logic [1:0] CAUSE_NOT_PRESENT = 2'd0;
   localparam logic [1:0] CAUSE_PARTIAL     = 2'd1;
   localparam logic [1:0] CAUSE_TAG         = 2'd2;
+  localparam logic [2:0] CAUSE_FAR         = 3'd3;
+  localparam logic [2:0] CAUSE_NO_RECORD   = 3'd7;
+
+  localparam int RECORD_FREE     = 0;
+  localparam int RECORD_HELD     = 1;
+  localparam int RECORD_RESERVED = 2;
 
   localparam logic [7:0]  REG_ID      = 8'h00;
   localparam logic [7:0]  REG_CTRL    = 8'h04;
@@ -194,7 +200,8 @@ package stb_model_pkg;
     load_resp_t  resp;
     bit          has_match;
     logic [7:0]  match_seq;
-    int          release_cycle = NEVER;
+    int          record = -1;
+    int          release_cycle = NEVER;    // last cycle in which store checks see the record
   endclass
 
   class check_entry;
@@ -249,7 +256,12 @@ package stb_model_pkg;
     load_entry   due[2][int];
     check_entry  checks[int];
     int          conflict_until[2];
+    bit          ready_low_seen[2];
     load_entry   taken[2];          // loads accepted in the last cycle
+    int          record_state[2][RECORDS];
+    region_entry record_owner[2][RECORDS];
+    load_entry   record_load[2][RECORDS];
+    int          record_taken_before[2];   // by the load of the previous cycle
 
     // commit and line writes
     store_entry  commit_queue[$];
@@ -340,6 +352,13 @@ package stb_model_pkg;
         records[p].delete();
         due[p].delete();
         conflict_until[p] = -100;
+        ready_low_seen[p] = 0;
+        record_taken_before[p] = -1;
+        for (int i = 0; i < RECORDS; i++) begin
+          record_state[p][i] = RECORD_FREE;
+          record_owner[p][i] = null;
+          record_load[p][i] = null;
+        end
       end
       checks.delete();
       commit_queue.delete();
@@ -439,8 +458,52 @@ package stb_model_pkg;
 
     function int records_busy(int p);
       int n = 0;
-      foreach (records[p][i]) if (records[p][i].release_cycle >= now) n++;
+      for (int i = 0; i < RECORDS; i++) if (record_state[p][i] != RECORD_FREE) n++;
       return n;
+    endfunction
+
+    // RECORD ACCOUNTING
+    // A record reserved for the load's region goes before a free one. The record that the previous
+    // cycle's load took is not offered again.
+    function int find_record(int p, region_entry r);
+      int free_one = -1;
+      for (int i = 0; i < RECORDS; i++) begin
+        if (i == record_taken_before[p]) continue;
+        if (record_state[p][i] == RECORD_RESERVED && record_owner[p][i] == r) return i;
+        if (record_state[p][i] == RECORD_FREE && free_one < 0) free_one = i;
+      end
+      return free_one;
+    endfunction
+
+    function void free_records(region_entry r);
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < RECORDS; i++)
+          if (record_state[p][i] != RECORD_FREE && record_owner[p][i] == r) begin
+            record_state[p][i] = RECORD_FREE;
+            record_owner[p][i] = null;
+            record_load[p][i] = null;
+          end
+    endfunction
+
+    // End of cycle u+3 of a replayed load.
+    function void reserve_records();
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < RECORDS; i++)
+          if (record_state[p][i] == RECORD_HELD && record_load[p][i].resp.outcome == OUTCOME_REPLAY &&
+              record_load[p][i].cycle + 3 == now) begin
+            record_state[p][i] = RECORD_RESERVED;
+            record_load[p][i] = null;
+          end
+    endfunction
+
+    // F is taken after this cycle's frees as one past the newest freed store, the number that
+    // st_free_seq shows three cycles later. A number whose halves have not arrived yet counts as held.
+    function void position_check(load_entry l);
+      if (l.record < 0 || distance(l.req.pos, free_head) <= SLOTS) return;
+      l.resp = '0;
+      l.resp.outcome = OUTCOME_REPLAY;
+      l.resp.cause = CAUSE_FAR;
+      l.release_cycle = l.cycle + 3;
     endfunction
 
     // LOAD MATCH
@@ -493,12 +556,14 @@ package stb_model_pkg;
         fail("rg_retire_ready high in the first cycle of a retire request");
       if (s.retire_ready && prev_rollback_fire) fail("rg_retire_ready high in the cycle after a rollback");
       if (s.retire_ready && prev_retire_fire) fail("rg_retire_ready high in the cycle after a retire");
-      // Load ready is registered and may trail the record count by a few cycles, so it is held high only
-      // with a margin of free records and no recovery read nearby.
+      // Only a recovery read can drop load ready. The bench does not track the read itself, so a
+      // window follows every store check that compares equal with a record of the port. One error is
+      // given per stretch of low ready.
       for (int p = 0; p < 2; p++) begin
-        int busy = records_busy(p);
-        if (!s.ld_ready[p] && RECORDS - busy >= 7 && now > conflict_until[p])
-          fail($sformatf("ld%0d_ready low with %0d records free and no recovery read pending", p, RECORDS - busy));
+        bit wrong = !s.ld_ready[p] && now > conflict_until[p];
+        if (wrong && !ready_low_seen[p])
+          fail($sformatf("ld%0d_ready low with %0d records free and no recovery read pending", p, RECORDS - records_busy(p)));
+        ready_low_seen[p] = wrong;
       end
     endfunction
 
@@ -784,21 +849,31 @@ package stb_model_pkg;
       end
       l.region.last_load_cycle = now;
       evaluate(l);
-      if (l.resp.outcome == OUTCOME_REPLAY) l.release_cycle = now + 3;
-      records[p].push_back(l);
+      l.record = find_record(p, l.region);
+      if (l.record < 0) begin
+        l.resp = '0;
+        l.resp.outcome = OUTCOME_REPLAY;
+        l.resp.cause = CAUSE_NO_RECORD;
+      end else begin
+        record_state[p][l.record] = RECORD_HELD;
+        record_owner[p][l.record] = l.region;
+        record_load[p][l.record] = l;
+        if (l.resp.outcome == OUTCOME_REPLAY) l.release_cycle = now + 3;
+        records[p].push_back(l);
+      end
       due[p][now + 4] = l;
       taken[p] = l;
       n_loads++;
       event_count(EV_LOADS, 1);
       busy = records_busy(p);
       if (busy > n_most_records[p]) n_most_records[p] = busy;
-      if (busy > RECORDS) fail($sformatf("ld%0d accepted a load with no free record", p));
     endfunction
 
     function void release_records(region_entry r);
       for (int p = 0; p < 2; p++)
         foreach (records[p][i])
           if (records[p][i].region == r && records[p][i].release_cycle > now) records[p][i].release_cycle = now;
+      free_records(r);
     endfunction
 
     function void do_retire(logic [7:0] end_seq);
@@ -937,6 +1012,14 @@ package stb_model_pkg;
       end
       head_at[now + 1] = free_head;
       if (head_at.exists(now - 8)) head_at.delete(now - 8);
+      for (int p = 0; p < 2; p++) if (taken[p] != null) position_check(taken[p]);
+      reserve_records();
+      // A load removed by a rollback in its own cycle leaves its record free for the next load.
+      for (int p = 0; p < 2; p++) begin
+        record_taken_before[p] = -1;
+        if (taken[p] != null) if (taken[p].record >= 0) if (record_load[p][taken[p].record] == taken[p])
+          record_taken_before[p] = taken[p].record;
+      end
       for (int p = 0; p < 2; p++)
         while (records[p].size() > 0 && records[p][0].release_cycle < now - 2) void'(records[p].pop_front());
       for (int p = 0; p < 2; p++) begin
@@ -1101,9 +1184,9 @@ package stb_model_pkg;
     endfunction
 
     function string summary();
-      string loads = $sformatf("loads %0d (cache %0d, forwarded %0d, replay %0d: not present %0d/%0d, partial %0d/%0d, tag %0d/%0d)",
+      string loads = $sformatf("loads %0d (cache %0d, forwarded %0d, replay %0d: not present %0d/%0d, partial %0d/%0d, tag %0d/%0d, too far %0d, no record %0d)",
                                n_loads, n_outcome[0], n_outcome[1], n_outcome[2], n_cause[0], n_cause[4], n_cause[1], n_cause[5],
-                               n_cause[2], n_cause[6]);
+                               n_cause[2], n_cause[6], n_cause[3], n_cause[7]);
       return $sformatf("%s, most records %0d/%0d, stores %0d, inversions %0d (port 1 %0d), lines %0d (merged %0d, longest %0d), retires %0d, rollbacks %0d",
                        loads, n_most_records[0], n_most_records[1], n_stores, n_inversions, n_inversions_on[1], n_lines, n_merged_lines,
                        n_longest_line, n_retires, n_rollbacks);

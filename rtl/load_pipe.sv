@@ -46,7 +46,6 @@ module load_pipe
   // RECORDS
   input  logic               record_free_valid,
   input  logic [5:0]         record_free_index,
-  input  logic               records_low,
   output logic               record_alloc_valid,
   output logic [5:0]         record_alloc_index,
   output logic [8:0]         record_alloc_offset,
@@ -58,8 +57,8 @@ module load_pipe
   output logic [5:0]         record_update_index,
   output logic               record_update_cache,
   output logic [7:0]         record_update_distance,
-  output logic               record_release_valid,
-  output logic [5:0]         record_release_index,
+  output logic               record_reserve_valid,
+  output logic [5:0]         record_reserve_index,
 
   // RECOVERY MEMORY
   output logic               recovery_write_valid,
@@ -115,8 +114,9 @@ module load_pipe
   logic [1:0]  request_region;
   logic [27:0] request_bundle;
   logic [5:0]  request_record;
+  logic        request_has_record;
 
-  assign req_ready = !rst && !records_low && !recovery_busy;
+  assign req_ready = !rst && !recovery_busy;
   assign accept = req_valid && req_ready;
 
   always_ff @(posedge clk) begin
@@ -134,21 +134,14 @@ module load_pipe
     request_region <= req_region;
     request_bundle <= req_bundle;
     request_record <= record_free_index;
-  end
-
-  // The record array never offers a record that is being allocated, so a load
-  // accepted while ready is high always finds one.
-  always_ff @(posedge clk) begin
-    if (!rst && accept) begin
-      assert (record_free_valid);
-    end
+    request_has_record <= record_free_valid;
   end
 
   // CYCLE 1: COMPARE, RECORD AND RECOVERY WRITE
   assign compare_offset = request_addr[11:3];
   assign compare_mask = request_mask;
 
-  assign record_alloc_valid = request_valid;
+  assign record_alloc_valid = request_valid && request_has_record;
   assign record_alloc_index = request_record;
   assign record_alloc_offset = request_addr[11:3];
   assign record_alloc_mask = request_mask;
@@ -156,7 +149,7 @@ module load_pipe
   assign record_alloc_pos = request_pos;
   assign record_alloc_region = request_region;
 
-  assign recovery_write_valid = request_valid;
+  assign recovery_write_valid = request_valid && request_has_record;
   assign recovery_write_index = request_record;
   assign recovery_write_data = request_bundle;
 
@@ -166,6 +159,7 @@ module load_pipe
   // that the highest index at or above it.
   logic [7:0]       position_distance;
   logic             some_older;
+  logic             too_far;
   logic             wrapped;
   logic [127:0]     at_or_above_head;
   logic [127:0]     at_or_above_position;
@@ -174,6 +168,7 @@ module load_pipe
 
   assign position_distance = seq_distance(request_pos, head_seq, SLOTS);
   assign some_older = (position_distance != 8'd0) && (position_distance <= 8'(SLOTS));
+  assign too_far = position_distance > 8'(SLOTS);
   assign wrapped = seq_index(request_pos) <= seq_index(head_seq);
   assign at_or_above_head = at_or_above(seq_index(head_seq));
   assign at_or_above_position = at_or_above(seq_index(request_pos));
@@ -196,6 +191,8 @@ module load_pipe
   logic [47:12]     select_tag;
   logic [7:0]       select_mask;
   logic [5:0]       select_record;
+  logic             select_has_record;
+  logic             select_too_far;
   logic [7:0]       select_limit_distance;
 
   always_ff @(posedge clk) begin
@@ -216,6 +213,8 @@ module load_pipe
     select_tag <= request_addr[47:12];
     select_mask <= request_mask;
     select_record <= request_record;
+    select_has_record <= request_has_record;
+    select_too_far <= too_far;
     select_limit_distance <= seq_distance(request_pos, retire_limit, SLOTS);
   end
 
@@ -249,7 +248,7 @@ module load_pipe
   assign match_distance = below_found ? {1'b0, select_position - below_index}
                                       : 8'(SLOTS) + {1'b0, select_position} - {1'b0, above_index};
 
-  assign record_update_valid = select_valid;
+  assign record_update_valid = select_valid && select_has_record;
   assign record_update_index = select_record;
   assign record_update_cache = !match_found;
   assign record_update_distance = match_distance;
@@ -264,6 +263,8 @@ module load_pipe
   logic [47:12] check_tag;
   logic [7:0]   check_mask;
   logic [5:0]   check_record;
+  logic         check_has_record;
+  logic         check_too_far;
   logic [7:0]   check_distance;
   logic [7:0]   check_limit_distance;
 
@@ -284,6 +285,8 @@ module load_pipe
     check_tag <= select_tag;
     check_mask <= select_mask;
     check_record <= select_record;
+    check_has_record <= select_has_record;
+    check_too_far <= select_too_far;
     check_distance <= match_distance;
     check_limit_distance <= select_limit_distance;
   end
@@ -291,6 +294,7 @@ module load_pipe
   // CYCLE 3: TAG CHECK AND OUTCOME
   logic        tag_equal;
   logic        own_region;
+  logic        usable;
   logic        forward;
   logic        replay;
   logic [63:0] byte_enable;
@@ -304,8 +308,9 @@ module load_pipe
 
   assign tag_equal = tag_read_data[35:0] == check_tag;
   assign own_region = check_match_region == check_region && !match_retired;
-  assign forward = check_valid && check_found && check_cover && check_present && tag_equal;
-  assign replay = check_valid && check_found && !(check_cover && check_present && tag_equal);
+  assign usable = check_has_record && !check_too_far;
+  assign forward = check_valid && usable && check_found && check_cover && check_present && tag_equal;
+  assign replay = check_valid && !(usable && !(check_found && !(check_cover && check_present && tag_equal)));
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -313,8 +318,9 @@ module load_pipe
     end
   end
 
-  assign record_release_valid = replay;
-  assign record_release_index = check_record;
+  // A replay keeps its record for the load's region, so its retry always finds one.
+  assign record_reserve_valid = replay && check_has_record;
+  assign record_reserve_index = check_record;
 
   // RESPONSE REGISTER
   logic response_valid;
@@ -330,10 +336,23 @@ module load_pipe
   // Held low from the first cycle of reset, not one cycle later.
   assign resp_valid = response_valid && !rst;
 
-  // Cause codes: 1 partial cover, then 0 data not present, then 2 page tag differs.
+  // Cause codes: 7 no record, then 3 position too far, then 1 partial cover, 0 data not present and
+  // 2 page tag differs, with bit 2 set for a match in the load's own region.
+  logic [2:0] cause;
+
+  always_comb begin
+    if (!check_has_record) begin
+      cause = 3'd7;
+    end else if (check_too_far) begin
+      cause = 3'd3;
+    end else begin
+      cause = {own_region, check_cover && check_present, !check_cover};
+    end
+  end
+
   always_ff @(posedge clk) begin
     resp_outcome <= {replay, forward};
-    resp_cause <= replay ? {own_region, check_cover && check_present, !check_cover} : 3'd0;
+    resp_cause <= replay ? cause : 3'd0;
     resp_data <= forward ? (data_read_data & byte_enable) : 64'd0;
   end
 

@@ -230,7 +230,6 @@ module midships_stb #(
   logic [63:0]        load0_tag;
   logic               record0_free_valid;
   logic [5:0]         record0_free_index;
-  logic               records0_low;
   logic               record0_alloc_valid;
   logic [5:0]         record0_alloc_index;
   logic [8:0]         record0_alloc_offset;
@@ -242,8 +241,8 @@ module midships_stb #(
   logic [5:0]         record0_update_index;
   logic               record0_update_cache;
   logic [7:0]         record0_update_distance;
-  logic               record0_release_valid;
-  logic [5:0]         record0_release_index;
+  logic               record0_reserve_valid;
+  logic [5:0]         record0_reserve_index;
   logic               recovery0_write_valid;
   logic [5:0]         recovery0_write_index;
   logic [27:0]        recovery0_write_data;
@@ -282,7 +281,6 @@ module midships_stb #(
     .tag_read_data          (load0_tag),
     .record_free_valid      (record0_free_valid),
     .record_free_index      (record0_free_index),
-    .records_low            (records0_low),
     .record_alloc_valid     (record0_alloc_valid),
     .record_alloc_index     (record0_alloc_index),
     .record_alloc_offset    (record0_alloc_offset),
@@ -294,8 +292,8 @@ module midships_stb #(
     .record_update_index    (record0_update_index),
     .record_update_cache    (record0_update_cache),
     .record_update_distance (record0_update_distance),
-    .record_release_valid   (record0_release_valid),
-    .record_release_index   (record0_release_index),
+    .record_reserve_valid   (record0_reserve_valid),
+    .record_reserve_index   (record0_reserve_index),
     .recovery_write_valid   (recovery0_write_valid),
     .recovery_write_index   (recovery0_write_index),
     .recovery_write_data    (recovery0_write_data),
@@ -330,7 +328,6 @@ module midships_stb #(
   logic [63:0]        load1_tag;
   logic               record1_free_valid;
   logic [5:0]         record1_free_index;
-  logic               records1_low;
   logic               record1_alloc_valid;
   logic [5:0]         record1_alloc_index;
   logic [8:0]         record1_alloc_offset;
@@ -342,8 +339,8 @@ module midships_stb #(
   logic [5:0]         record1_update_index;
   logic               record1_update_cache;
   logic [7:0]         record1_update_distance;
-  logic               record1_release_valid;
-  logic [5:0]         record1_release_index;
+  logic               record1_reserve_valid;
+  logic [5:0]         record1_reserve_index;
   logic               recovery1_write_valid;
   logic [5:0]         recovery1_write_index;
   logic [27:0]        recovery1_write_data;
@@ -382,7 +379,6 @@ module midships_stb #(
     .tag_read_data          (load1_tag),
     .record_free_valid      (record1_free_valid),
     .record_free_index      (record1_free_index),
-    .records_low            (records1_low),
     .record_alloc_valid     (record1_alloc_valid),
     .record_alloc_index     (record1_alloc_index),
     .record_alloc_offset    (record1_alloc_offset),
@@ -394,8 +390,8 @@ module midships_stb #(
     .record_update_index    (record1_update_index),
     .record_update_cache    (record1_update_cache),
     .record_update_distance (record1_update_distance),
-    .record_release_valid   (record1_release_valid),
-    .record_release_index   (record1_release_index),
+    .record_reserve_valid   (record1_reserve_valid),
+    .record_reserve_index   (record1_reserve_index),
     .recovery_write_valid   (recovery1_write_valid),
     .recovery_write_index   (recovery1_write_index),
     .recovery_write_data    (recovery1_write_data),
@@ -448,12 +444,12 @@ module midships_stb #(
     .update_index    (record0_update_index),
     .update_cache    (record0_update_cache),
     .update_distance (record0_update_distance),
-    .release_valid   (record0_release_valid),
-    .release_index   (record0_release_index),
+    .reserve_valid   (record0_reserve_valid),
+    .reserve_index   (record0_reserve_index),
     .release_regions (release_regions),
+    .request_region  (ld0_region),
     .free_valid      (record0_free_valid),
     .free_index      (record0_free_index),
-    .records_low     (records0_low),
     .check_offset    (check_offset),
     .check_mask      (check_mask),
     .check_tag       (check_tag),
@@ -480,12 +476,12 @@ module midships_stb #(
     .update_index    (record1_update_index),
     .update_cache    (record1_update_cache),
     .update_distance (record1_update_distance),
-    .release_valid   (record1_release_valid),
-    .release_index   (record1_release_index),
+    .reserve_valid   (record1_reserve_valid),
+    .reserve_index   (record1_reserve_index),
     .release_regions (release_regions),
+    .request_region  (ld1_region),
     .free_valid      (record1_free_valid),
     .free_index      (record1_free_index),
-    .records_low     (records1_low),
     .check_offset    (check_offset),
     .check_mask      (check_mask),
     .check_tag       (check_tag),

@@ -21,15 +21,15 @@ module record_array #(
   input  logic         update_cache,
   input  logic [7:0]   update_distance,
 
-  // RELEASE
-  input  logic         release_valid,
-  input  logic [5:0]   release_index,
+  // RESERVE AND FREE
+  input  logic         reserve_valid,
+  input  logic [5:0]   reserve_index,
   input  logic [3:0]   release_regions,
 
-  // FREE RECORDS
+  // RECORD FOR THE OFFERED LOAD
+  input  logic [1:0]   request_region,
   output logic         free_valid,
   output logic [5:0]   free_index,
-  output logic         records_low,
 
   // STORE CHECK
   input  logic [8:0]   check_offset,
@@ -53,57 +53,62 @@ module record_array #(
   logic [RECORDS-1:0]  record_cache;               // load read the cache
   logic [7:0]          record_distance [RECORDS];  // pos minus the version read
 
+  logic [RECORDS-1:0]  record_reserved;            // kept by a replay for its region
   logic [RECORDS-1:0]  alloc_here;
   logic [RECORDS-1:0]  update_here;
-  logic [RECORDS-1:0]  release_here;
+  logic [RECORDS-1:0]  reserve_here;
+  logic [RECORDS-1:0]  free_here;
   logic                alloc_kept;
-  logic [RECORDS-1:0]  valid_next;
-  logic [RECORDS-1:0]  free_now;
 
-
-  // Number of clear bits, saturated at three.
-  function automatic logic [1:0] clear_count(input logic [63:0] bits);
-    logic [1:0] count [64];
-    logic [2:0] sum;
-    for (int i = 0; i < 64; i++) begin
-      count[i] = {1'b0, !bits[i]};
-    end
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < (32 >> level); i++) begin
-        sum = {1'b0, count[2*i]} + {1'b0, count[2*i+1]};
-        count[i] = sum[2] ? 2'd3 : sum[1:0];
-      end
-    end
-    return count[0];
-  endfunction
-
-  // VALID BITS
+  // VALID AND RESERVED BITS
   assign alloc_kept = !release_regions[alloc_region];
 
   always_comb begin
     for (int i = 0; i < RECORDS; i++) begin
       alloc_here[i] = alloc_valid && (alloc_index == 6'(i));
       update_here[i] = update_valid && (update_index == 6'(i));
-      release_here[i] = (release_valid && (release_index == 6'(i))) || release_regions[record_region[2*i +: 2]];
-      valid_next[i] = (record_valid[i] && !release_here[i]) || (alloc_here[i] && alloc_kept);
+      reserve_here[i] = reserve_valid && (reserve_index == 6'(i));
+      free_here[i] = release_regions[record_region[2*i +: 2]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       record_valid <= '0;
-      records_low <= 1'b0;
+      record_reserved <= '0;
     end else begin
-      record_valid <= valid_next;
-      records_low <= clear_count(valid_next) != 2'd3;
+      record_valid <= (record_valid & ~reserve_here & ~free_here) | (alloc_here & {RECORDS{alloc_kept}});
+      record_reserved <= (record_reserved & ~alloc_here & ~free_here) | (reserve_here & ~free_here);
     end
   end
 
-  // FREE RECORD SEARCH
-  // The record being allocated in this cycle still reads as free, so it is
-  // masked here to keep the next load from taking it too.
-  assign free_now = ~record_valid & ~alloc_here;
-  assign {free_valid, free_index} = stb_pkg::lowest_set(free_now);
+  // RECORD SEARCH
+  // A load takes a record that a replay reserved for its region, else a free one. The record being
+  // allocated in this cycle still reads as free or reserved, so it is masked here to keep the next
+  // load from taking it too.
+  logic [RECORDS-1:0] free_now;
+  logic [RECORDS-1:0] reserved_now [4];
+  logic [3:0]         reserved_found;
+  logic [5:0]         reserved_index [4];
+  logic               free_found;
+  logic [5:0]         free_first;
+
+  always_comb begin
+    free_now = ~record_valid & ~record_reserved & ~alloc_here;
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < RECORDS; i++) begin
+        reserved_now[r][i] = record_reserved[i] && !alloc_here[i] && (record_region[2*i +: 2] == 2'(r));
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : region_search
+    assign {reserved_found[r], reserved_index[r]} = stb_pkg::lowest_set(reserved_now[r]);
+  end
+
+  assign {free_found, free_first} = stb_pkg::lowest_set(free_now);
+  assign free_valid = reserved_found[request_region] || free_found;
+  assign free_index = reserved_found[request_region] ? reserved_index[request_region] : free_first;
 
   // FIELDS
   always_ff @(posedge clk) begin

@@ -100,6 +100,9 @@ module midships_stb_tb;
   int           seed = 1;
   int           cycle_limit = 20000;
   int           bench_errors;
+  int           bench_print_until = 25;
+  int           error_stop = 25;
+  bit           settle_fatal = 1;
   bit           finishing;
   longint unsigned rng_state = 64'h9e37_79b9_7f4a_7c15;
 
@@ -126,6 +129,7 @@ module midships_stb_tb;
     int          size;
     plan_store   stores[$];
     int          loads_out;
+    int          loads_made[2];         // loads of the region per port, at most RECORDS
     bit          retire_offered;
     bit          doomed;
     bit          killed;
@@ -278,6 +282,8 @@ module midships_stb_tb;
   int           k_open_margin = 3;
   int           k_unsent_pct;
   int           k_hold_pct;
+  int           k_hold_max = 80;
+  int           k_quiet_pct;             // fresh loads to words that no store writes
 
   // CLOCK GENERATION
   // cfg_clk toggles on every core_clk rising edge, so it rises on even edges, set before core_clk in the
@@ -323,7 +329,7 @@ module midships_stb_tb;
 
   function void bench_fail(string text);
     bench_errors++;
-    if (bench_errors <= 25) $display("ERROR cycle %0d: %s", edge_index, text);
+    if (bench_errors <= bench_print_until) $display("ERROR cycle %0d: %s", edge_index, text);
   endfunction
 
   // MONITOR PROCESS
@@ -579,7 +585,7 @@ module midships_stb_tb;
     end
     if (fire_ld[0] || fire_ld[1] || fire_sa || fire_sd) last_progress = k;
     if (finishing) return;
-    if (model.errors + bench_errors > 25) finish_run("too many errors");
+    if (model.errors + bench_errors > error_stop) finish_run("too many errors");
     if (edge_index > cycle_limit) begin
       bench_fail($sformatf("watchdog: the test did not end within %0d cycles", cycle_limit));
       finish_run("watchdog");
@@ -605,6 +611,11 @@ module midships_stb_tb;
       if (edge_index - start > limit) begin
         bench_fail($sformatf("offers pending for %0d cycles (ld %0d%0d st %0d%0d open %0d retire %0d)", limit, offer_ld[0],
                              offer_ld[1], offer_sa, offer_sd, offer_open, offer_retire));
+        // The review run withdraws the offers and goes on to its next case, which starts with a reset.
+        if (!settle_fatal) begin
+          clear_offers();
+          return;
+        end
         finish_run("stuck offer");
       end
     end
@@ -813,6 +824,16 @@ module midships_stb_tb;
       inflight[p].delete(k - 4);
       if (l.region.killed) continue;
       if (resp_last[p].outcome != OUTCOME_REPLAY) l.region.loads_out--;
+      else if (resp_last[p].cause == CAUSE_NO_RECORD) begin
+        // Younger regions free their records only by rollback, so the oldest region makes them go.
+        if (regions.size() > 1) if (regions[0] == l.region) regions[1].doomed = 1;
+        l.ready_at = edge_index + 4;
+        reissue[p].push_back(l);
+      end
+      else if (resp_last[p].cause == CAUSE_FAR) begin
+        l.ready_at = edge_index + 8;
+        reissue[p].push_back(l);
+      end
       else if (resp_last[p].cause[2] && resp_last[p].cause[1:0] != CAUSE_NOT_PRESENT) l.region.doomed = 1;
       else begin
         l.ready_at = edge_index + (resp_last[p].cause[1:0] == CAUSE_NOT_PRESENT ? 2 : 6);
@@ -1042,15 +1063,13 @@ module midships_stb_tb;
     hoist = chance(k_hoist_pct);
     for (int i = regions.size() - 1; i >= 0; i--) begin
       plan_region c = regions[i];
-      if (c.retire_offered || c.doomed || killed_by(c)) continue;
+      if (c.retire_offered || c.doomed || killed_by(c) || c.loads_made[p] >= RECORDS) continue;
       if (c.addr_left() == 0 && i != regions.size() - 1) continue;
       if (!hoist && !c.safe && distance(frontier, c.first) > c.size) continue;
       r = c;
       break;
     end
     if (r == null) return null;
-    // records are kept for the reissues of the oldest region, which younger loads must never starve
-    if (r != regions[0] && model.records_busy(p) >= RECORDS - 8) return null;
     if (r.safe) pos = r.first;
     else if (hoist) pos = seq_add(r.first, rnd_range(0, r.size));
     else pos = seq_add(r.first, rnd_range(0, distance(frontier, r.first)));
@@ -1074,6 +1093,7 @@ module midships_stb_tb;
       end
     end else begin
       s = chance(k_unsent_pct) ? unsent_older(pos) : null;
+      if (chance(k_quiet_pct)) pick = 99;
       if (s == null && pick < 35) s = recent_older(pos, 0, 48);
       if (s != null) begin
         l.req.addr = chance(85) ? s.addr : {tags[rnd_range(0, 2)], s.addr[11:3]};
@@ -1087,6 +1107,7 @@ module midships_stb_tb;
       end
     end
     r.loads_out++;
+    r.loads_made[p]++;
     return l;
   endfunction
 
@@ -1112,7 +1133,7 @@ module midships_stb_tb;
     // retire of the oldest region once its work is done and its reports are out
     if (!offer_retire && regions.size() > 0 && edge_index >= took_retire + (k_workload || chance(70) ? 2 : 1)) begin
       plan_region x = regions[0];
-      if (x.held && x.retire_after == 0) x.retire_after = edge_index + rnd_range(20, 80);
+      if (x.held && x.retire_after == 0) x.retire_after = edge_index + rnd_range(20, k_hold_max);
       if (edge_index >= x.retire_after && !x.doomed && !x.retire_offered && !(offer_rollback && offer_rollback_plan == x) && x.complete() && edge_index >= x.last_addr_cycle + 5 &&
           x.loads_out == 0 && !load_offered_for(x) && (regions.size() > 1 || x.addr_left() == 0)) begin
         bit later_loads = 0;
@@ -1824,7 +1845,7 @@ module midships_stb_tb;
       filled++;
     end
     if (filled < sweep_fewest) sweep_fewest = filled;
-    if (filled < RECORDS - 2) bench_fail($sformatf("ld%0d took %0d loads in a row with every record free", p, filled));
+    if (filled < SWEEP_LOADS) bench_fail($sformatf("ld%0d took %0d loads in a row with every record free", p, filled));
     ticks(4);
 
     // probes
@@ -2127,11 +2148,11 @@ module midships_stb_tb;
     $display("back-to-back retires: store in cycle %0d, second retire accepted in cycle %0d", t, took_retire);
     wait_free(9);
 
-    // A region of loads on one port with repeated replays (R3). ldp_ready drops while fewer than three records
-    // are free, so one region holds at most RECORDS - 2 records of a port, and every replay comes on top.
+    // A region of RECORDS loads on one port with repeated replays (R3). Every replay keeps its record for
+    // the region, so the retries always find one while the region holds the whole port.
     for (int round = 0; round < 2; round++) begin
       logic [7:0] first = round == 0 ? 8'd9 : 8'd17;
-      int loads = RECORDS - 2;
+      int loads = RECORDS;
       int issued = 0;
       int answered = 0;
       int replays = 0;
@@ -2179,20 +2200,24 @@ module midships_stb_tb;
       ticks(4);
       if (round == 1) retire_region(seq_add(first, 8));
       else begin
-        // With the records of the port held, loads of the next region wait until the retire frees them.
-        // Two may still pass while the registered ready catches up.
+        // With every record held by the region, loads of the next region are taken at once and replayed
+        // for want of a record until the retire frees the port.
         int blocked_taken = 0;
         open_region(seq_add(first, 8), rb);
         for (int i = 0; i < 12; i++) begin
           if (!offer_ld[0]) offer_load(0, word(tag ^ 36'h2, 60, i % 8), 8'hff, seq_add(first, 8), rb, next_load_bundle());
           tick();
-          if (took_ld[0] == edge_index - 1) blocked_taken++;
+          if (took_ld[0] == edge_index - 1) begin
+            blocked_taken++;
+            expect_resp(0, took_ld[0] + 4, OUTCOME_REPLAY, CAUSE_NO_RECORD);
+          end
         end
-        if (blocked_taken > 2) bench_fail($sformatf("ld0 took %0d loads with the port's records held", blocked_taken));
+        if (blocked_taken < 12) bench_fail($sformatf("ld0 took %0d of 12 loads in consecutive cycles with its records held", blocked_taken));
         offer_retire = 1;
         offer_retire_end = seq_add(first, 8);
         settle();
-        if (took_ld[0] < took_retire) bench_fail("the waiting load was not accepted after the retire freed the records");
+        tick();
+        load_expect(0, word(tag ^ 36'h2, 60, 0), 8'hff, seq_add(first, 8), rb, OUTCOME_CACHE, 0);
         ticks(4);
         rollback_region(rb);
         ticks(2);
@@ -2313,6 +2338,882 @@ module midships_stb_tb;
     retire_region(base);
     wait_free(base);
     set_ctrl(32'h3);
+  endtask
+
+  // REVIEW CASES AND MODEL SCENARIOS
+  // Every case starts from a core reset, so a case that fails leaves nothing behind for the next one.
+  // Cycle n of a case is edge scene_base + n, counted from 1 at the first cycle after the reset.
+
+  int           case_errors;
+  int           case_start;
+  int           scene_base;
+
+  task automatic fresh_start();
+    core_reset(4);
+    want_resp[0].delete();
+    want_resp[1].delete();
+    want_resp_mode[0].delete();
+    want_resp_mode[1].delete();
+    want_inv.delete();
+    want_inv_mode.delete();
+    want_inv_loads.delete();
+    foreach (dir_addr_sent[i]) begin
+      dir_addr_sent[i] = 0;
+      dir_data_sent[i] = 0;
+    end
+    scene_base = edge_index - 1;
+  endtask
+
+  task automatic case_begin();
+    fresh_start();
+    case_errors = model.errors + bench_errors;
+    case_start = scene_base;
+    model.error_limit = model.errors + 12;
+    bench_print_until = bench_errors + 12;
+  endtask
+
+  function automatic string either(bit condition, string yes, string no);
+    if (condition) return yes;
+    return no;
+  endfunction
+
+  task automatic case_end(string name, string checked);
+    int errors;
+    lw_ready_drive = 1;
+    ticks(8);
+    errors = model.errors + bench_errors - case_errors;
+    if (errors == 0) $display("%s: %s: pass", name, checked);
+    else $display("%s: %s: FAIL, %0d errors", name, checked, errors);
+  endtask
+
+  // An offer that is still pending once its cycle has passed is a failure. It is dropped so that the
+  // case can go on and the log shows the error once.
+  function automatic void scene_offers_taken(int n);
+    for (int p = 0; p < 2; p++) if (offer_ld[p]) begin
+      bench_fail($sformatf("ld%0d: the load offered for cycle %0d was not accepted", p, n));
+      offer_ld[p] = 0;
+    end
+    if (offer_sa || offer_sd || offer_open) begin
+      bench_fail($sformatf("a store half or open offered for cycle %0d was not accepted", n));
+      {offer_sa, offer_sd, offer_open} = 0;
+    end
+  endfunction
+
+  task automatic scene_at(int n);
+    if (edge_index > scene_base + n) bench_fail($sformatf("case step for cycle %0d comes in cycle %0d", n, edge_index - scene_base));
+    while (edge_index < scene_base + n) begin
+      tick();
+      scene_offers_taken(edge_index - 1 - scene_base);
+    end
+  endtask
+
+  // Where the design takes a retire later than the earliest cycle, the later steps move with it.
+  task automatic scene_retire_done(int limit = 40);
+    int late = 0;
+    while (offer_retire && late < limit) begin
+      tick();
+      late++;
+    end
+    if (offer_retire) bench_fail($sformatf("retire with end %0d not accepted within %0d cycles", offer_retire_end, limit));
+    scene_base += late;
+  endtask
+
+  function automatic void scene_open(logic [7:0] first, output logic [1:0] id);
+    offer_open = 1;
+    offer_open_seq = first;
+    id = dir_next_id;
+    dir_next_id = dir_next_id + 2'd1;
+  endfunction
+
+  function automatic void scene_retire(logic [7:0] end_seq);
+    offer_retire = 1;
+    offer_retire_end = end_seq;
+  endfunction
+
+  // Offer a load and wait up to limit cycles for it. A port that does not take it fails the case.
+  task automatic send_load(int p, logic [47:3] addr, logic [7:0] mask, logic [7:0] pos, logic [1:0] region,
+                           output logic [27:0] bundle, output bit taken, input int limit = 40);
+    int start = edge_index;
+    offer_load(p, addr, mask, pos, region, next_load_bundle());
+    bundle = offer_ld_req[p].bundle;
+    tick();
+    while (offer_ld[p] && edge_index - start < limit) tick();
+    taken = !offer_ld[p];
+    if (!taken) bench_fail($sformatf("ld%0d did not take a load of region %0d within %0d cycles (ready %0d)", p, region, limit,
+                                     p == 0 ? ld0_ready : ld1_ready));
+  endtask
+
+  // S1 POSITION TOO FAR
+  task automatic review_position();
+    logic [1:0]  q1;
+    logic [1:0]  q2;
+    logic [1:0]  r;
+    logic [35:0] tag = 36'ha_0000_0101;
+    logic [47:3] w = word(tag, 2, 5);
+    int          loads[$];
+    int          far = 0;
+    int          near = 0;
+
+    // older regions hold stores 0 to 89, with 5 and 80 on the load's word
+    case_begin();
+    open_region(0, q1);
+    open_region(45, q2);
+    for (int i = 0; i < 90; i++) begin
+      logic [47:3] a = i < 45 ? word(tag, 8 + i, i % 8) : word(tag ^ 36'h2, i - 45, i % 8);
+      if (i == 5 || i == 80) a = w;
+      store(seq_of(i), a, 8'hff, i < 45 ? q1 : q2, store_data(9000 + i), next_store_bundle());
+    end
+    open_region(90, r);
+
+    // hoisted above stores 90 to 109 of R, 110 past F
+    offer_load(0, w, 8'hff, seq_of(110), r, next_load_bundle());
+    offer_load(1, w, 8'hff, seq_of(96), r, next_load_bundle());
+    settle();
+    expect_resp(0, took_ld[0] + 4, OUTCOME_REPLAY, CAUSE_FAR);
+    expect_resp(1, took_ld[1] + 4, OUTCOME_FORWARD, 0, store_data(9080));
+    load_expect(1, w, 8'hff, seq_of(97), r, OUTCOME_REPLAY, CAUSE_FAR);
+    ticks(4);
+
+    // position 100 in every cycle while Q1 commits one line per store
+    log_responses = 1;
+    scene_retire(45);
+    for (int i = 0; i < 40; i++) begin
+      offer_load(1, word(tag ^ 36'h4, 40, i % 8), 8'hff, seq_of(100), r, next_load_bundle());
+      tick();
+      if (took_ld[1] == edge_index - 1) loads.push_back(took_ld[1]);
+    end
+    settle();
+    ticks(6);
+    log_responses = 0;
+    foreach (loads[i]) if (resp_log[1].exists(loads[i] + 4)) begin
+      if (resp_log[1][loads[i] + 4].cause == CAUSE_FAR && resp_log[1][loads[i] + 4].outcome == OUTCOME_REPLAY) far++;
+      else near++;
+    end
+    if (far == 0 || near == 0) bench_fail($sformatf("position 100 during the commit: %0d too far, %0d not, expected both", far, near));
+
+    // retry once Q1 is freed
+    wait_free(45, 400);
+    load_expect(0, w, 8'hff, seq_of(110), r, OUTCOME_FORWARD, 0, store_data(9080));
+    ticks(4);
+    case_end("review S1", $sformatf("stores 0-89 held, load at 110 replayed with cause 3, 96 forwarded, 97 cause 3, position 100 during the commit %0d times cause 3 then %0d times not, retry at 110 after the commit forwarded from seq 80",
+                                    far, near));
+  endtask
+
+  // S2 RETIRE HELD ACROSS A REPORT
+  task automatic review_retire_report();
+    logic [1:0]  q;
+    logic [1:0]  r;
+    logic [35:0] tag = 36'ha_0000_0202;
+    logic [47:3] w = word(tag, 3, 3);
+    logic [27:0] sb;
+    logic [27:0] lb;
+    int          t;
+    int          older_retired;
+    bit          held_same;
+    bit          held_older;
+
+    // last store address of R together with its retire
+    case_begin();
+    open_region(0, r);
+    for (int i = 0; i < 3; i++) store(8'(i), word(tag, 10, i), 8'hff, r, store_data(9100 + i), next_store_bundle());
+    offer_data(3, store_data(9103));
+    tick();
+    load_expect(0, w, 8'hff, 4, r, OUTCOME_CACHE, 0);
+    lb = offer_ld_req[0].bundle;
+    ticks(4);
+    sb = next_store_bundle();
+    offer_address(3, w, 8'hff, r, sb);
+    scene_retire(4);
+    tick();
+    t = took_sa;
+    expect_inv(t + 4, sb, lb, r, 0);
+    ticks(30);
+    held_same = offer_retire;
+    if (!offer_retire) bench_fail($sformatf("retire of region %0d accepted in cycle %0d, store address of the hit in cycle %0d", r, took_retire, t));
+    rollback_region(r);
+    offer_retire = 0;
+    ticks(2);
+
+    // the region runs again and retires
+    forget_stores(0, 4);
+    open_region(0, r);
+    for (int i = 0; i < 4; i++) store(8'(i), word(tag, 11, i), 8'hff, r, store_data(9110 + i), next_store_bundle());
+    ticks(4);
+    retire_region(4);
+    wait_free(4);
+
+    // store of the older region Q against a load of R
+    open_region(4, q);
+    for (int i = 4; i < 7; i++) store(8'(i), word(tag, 12, i), 8'hff, q, store_data(9120 + i), next_store_bundle());
+    offer_data(7, store_data(9127));
+    tick();
+    open_region(8, r);
+    for (int i = 8; i < 10; i++) store(8'(i), word(tag, 13, i), 8'hff, r, store_data(9130 + i), next_store_bundle());
+    load_expect(0, w, 8'hff, 10, r, OUTCOME_CACHE, 0);
+    lb = offer_ld_req[0].bundle;
+    ticks(4);
+    sb = next_store_bundle();
+    offer_address(7, w, 8'hff, q, sb);
+    scene_retire(8);
+    tick();
+    t = took_sa;
+    expect_inv(t + 4, sb, lb, r, 0);
+    while (offer_retire && edge_index - t < 40) tick();
+    if (offer_retire) bench_fail("retire of the older region was never accepted");
+    older_retired = took_retire;
+    scene_retire(10);
+    ticks(30);
+    held_older = offer_retire;
+    if (!offer_retire) bench_fail($sformatf("retire of region %0d accepted in cycle %0d after a report named it in cycle %0d", r, took_retire, t + 4));
+    rollback_region(r);
+    offer_retire = 0;
+    ticks(2);
+    case_end("review S2", $sformatf("retire valid from the cycle of the last store address (%0d), report in %0d, retire %s for 30 cycles and dropped after the rollback; older-region store: Q retired in cycle %0d, R %s",
+                                    t, t + 4, either(held_same, "held", "NOT held"), older_retired, either(held_older, "held", "NOT held")));
+  endtask
+
+  // S3 RECORDS OF ONE REGION
+  task automatic review_records();
+    logic [1:0]  a;
+    logic [1:0]  b;
+    logic [35:0] tag = 36'ha_0000_0303;
+    logic [47:3] w = word(tag, 2, 0);
+    logic [27:0] bundle;
+    logic [27:0] port_bundle[2][RECORDS];
+    bit          taken;
+    int          u;
+    int          retire_at;
+    int          refused = 0;
+    int          granted = 0;
+    int          filled[2] = '{0, 0};
+
+    // region A with 64 loads on ld0, the last one replayed
+    case_begin();
+    open_region(0, a);
+    offer_address(0, w, 8'hff, a, next_store_bundle());
+    tick();
+    open_region(1, b);
+    for (int j = 0; j < RECORDS - 1; j++) begin
+      send_load(0, word(tag, 10 + j / 8, j % 8), 8'hff, 1, a, bundle, taken, 20);
+      if (!taken) break;
+      if (took_ld[0] != edge_index - 1) bench_fail($sformatf("ld0 took load %0d of region A late", j));
+      expect_resp(0, took_ld[0] + 4, OUTCOME_CACHE, 0);
+      filled[0]++;
+    end
+    if (filled[0] == RECORDS - 1) send_load(0, w, 8'hff, 1, a, bundle, taken, 20);
+    if (filled[0] == RECORDS - 1 && taken) begin
+      u = took_ld[0];
+      expect_resp(0, u + 4, OUTCOME_REPLAY, {1'b1, CAUSE_NOT_PRESENT});
+
+      // B's loads around the reservation of L's record
+      for (int i = 1; i <= 8; i++) begin
+        offer_load(0, word(tag, 30, i % 8), 8'hff, 1, b, next_load_bundle());
+        tick();
+        if (took_ld[0] != u + i) bench_fail($sformatf("ld0 did not take B's load in cycle u+%0d", i));
+        else expect_resp(0, took_ld[0] + 4, OUTCOME_REPLAY, CAUSE_NO_RECORD);
+        scene_offers_taken(i);
+      end
+
+      // L again, then B's loads around A's retire
+      offer_data(0, store_data(9200));
+      tick();
+      load_expect(0, w, 8'hff, 1, a, OUTCOME_FORWARD, 0, store_data(9200));
+      ticks(3);
+      scene_retire(1);
+      while (offer_retire && edge_index - u < 200) begin
+        offer_load(0, word(tag, 31, 0), 8'hff, 1, b, next_load_bundle());
+        tick();
+        if (took_ld[0] == edge_index - 1) begin
+          expect_resp(0, took_ld[0] + 4, OUTCOME_REPLAY, CAUSE_NO_RECORD);
+          refused++;
+        end
+        scene_offers_taken(edge_index - 1 - scene_base);
+      end
+      retire_at = took_retire;
+      load_expect(0, word(tag, 31, 1), 8'hff, 1, b, OUTCOME_CACHE, 0);
+      if (took_ld[0] != retire_at + 1) bench_fail($sformatf("B's load after the retire in cycle %0d came in cycle %0d", retire_at, took_ld[0]));
+      load_expect(0, word(tag, 31, 2), 8'hff, 1, b, OUTCOME_CACHE, 0);
+      granted = 2;
+    end
+    ticks(6);
+
+    // 64 loads of one region on each port, then a probe store per record
+    fresh_start();
+    for (int probed = 0; probed < 2; probed++) begin
+      logic [1:0] c;
+      bit         all_taken = 1;
+      int         count = 0;
+      open_region(0, c);
+      for (int j = 0; j < RECORDS && all_taken; j++) begin
+        for (int p = 0; p < 2; p++) begin
+          offer_load(p, word(tag ^ 36'h8, 16 + j / 8, j % 8), 8'(1) << p, RECORDS, c, next_load_bundle());
+          port_bundle[p][j] = offer_ld_req[p].bundle;
+        end
+        tick();
+        for (int p = 0; p < 2; p++) begin
+          if (took_ld[p] == edge_index - 1) expect_resp(p, took_ld[p] + 4, OUTCOME_CACHE, 0);
+          else begin
+            bench_fail($sformatf("ld%0d did not take load %0d of one region in consecutive cycles", p, j));
+            all_taken = 0;
+          end
+        end
+        if (all_taken) count++;
+      end
+      if (probed == 0) filled[1] = count;
+      if (!all_taken) break;
+      ticks(2);
+      for (int j = 0; j < RECORDS; j++) begin
+        logic [27:0] sb = next_store_bundle();
+        offer_address(8'(j), word(tag ^ 36'h8, 16 + j / 8, j % 8), 8'(1) << probed, c, sb);
+        tick();
+        expect_inv(took_sa + 4, sb, port_bundle[probed][j], c, 1'(probed));
+      end
+      ticks(6);
+      rollback_region(c);
+      forget_stores(0, RECORDS);
+      ticks(2);
+    end
+    case_end("review S3", $sformatf("region A %0d of 64 loads on ld0 with the last replayed, B's 8 loads in cycles u+1 to u+8 cause 7, retry forwarded, B %0d loads cause 7 up to the retire and %0d with a record after; %0d loads of one region per port, each record hit by its own probe on both ports",
+                                    filled[0] + int'(filled[0] == RECORDS - 1 && taken), refused, granted, filled[1]));
+  endtask
+
+  // S4 TWO RECOVERY READS IN A ROW
+  task automatic review_recovery();
+    logic [1:0]  q;
+    logic [1:0]  r;
+    logic [35:0] tag = 36'ha_0000_0404;
+    logic [47:3] wb = word(tag, 2, 1);
+    logic [47:3] w1 = word(tag, 3, 2);
+    logic [47:3] w2 = word(tag, 4, 3);
+    logic [47:3] wa = word(tag, 5, 4);
+    logic [27:0] first_bundle;
+    logic [27:0] retry_bundle;
+    logic [27:0] a_bundle;
+    logic [27:0] h1;
+    logic [27:0] h2;
+    logic [27:0] sb1;
+    logic [27:0] sb2;
+    logic [27:0] sb;
+    int          c;
+    bit          ready_low;
+
+    // first try of B replayed
+    case_begin();
+    open_region(0, q);
+    open_region(4, r);
+    offer_address(1, wb, 8'hff, q, next_store_bundle());
+    tick();
+    load_expect(0, wb, 8'hff, 4, q, OUTCOME_REPLAY, {1'b1, CAUSE_NOT_PRESENT});
+    first_bundle = offer_ld_req[0].bundle;
+    load_expect(0, w1, 8'hff, 8, r, OUTCOME_CACHE, 0);
+    h1 = offer_ld_req[0].bundle;
+    load_expect(0, w2, 8'hff, 8, r, OUTCOME_CACHE, 0);
+    h2 = offer_ld_req[0].bundle;
+    offer_data(1, store_data(9301));
+    tick();
+    ticks(4);
+
+    // reports read in cycles c and c+1, load A in c-1 and B again in c
+    sb1 = next_store_bundle();
+    offer_address(5, w1, 8'hff, r, sb1);
+    tick();
+    sb2 = next_store_bundle();
+    offer_address(6, w2, 8'hff, r, sb2);
+    offer_load(0, wa, 8'hff, 8, r, next_load_bundle());
+    a_bundle = offer_ld_req[0].bundle;
+    tick();
+    scene_offers_taken(edge_index - 1 - scene_base);
+    c = took_sa + 1;
+    if (took_ld[0] != c - 1) bench_fail("ld0 did not take load A with the second store address");
+    offer_load(0, wb, 8'hff, 4, q, next_load_bundle());
+    retry_bundle = offer_ld_req[0].bundle;
+    tick();
+    scene_offers_taken(edge_index - 1 - scene_base);
+    if (took_ld[0] != c) bench_fail("ld0 did not take B's retry in cycle c");
+    expect_resp(0, c - 1 + 4, OUTCOME_CACHE, 0);
+    expect_resp(0, c + 4, OUTCOME_FORWARD, 0, store_data(9301));
+    expect_inv(c + 2, sb1, h1, r, 0);
+    expect_inv(c + 3, sb2, h2, r, 0);
+
+    // ready in cycle c+1
+    offer_load(0, word(tag, 6, 5), 8'hff, 8, r, next_load_bundle());
+    tick();
+    ready_low = took_ld[0] != c + 1;
+    if (!ready_low) bench_fail("ld0 took a load in cycle c+1 with a recovery write waiting");
+    settle();
+    ticks(8);
+
+    // recovery data of A and B
+    sb = next_store_bundle();
+    offer_address(7, wa, 8'hff, r, sb);
+    tick();
+    expect_inv(took_sa + 4, sb, a_bundle, r, 0);
+    ticks(2);
+    sb = next_store_bundle();
+    offer_address(2, wb, 8'h0f, q, sb);
+    tick();
+    expect_inv(took_sa + 4, sb, retry_bundle, q, 0);
+    ticks(6);
+    rollback_region(q);
+    case_end("review S4", $sformatf("recovery reads in cycles c and c+1 against load A (c-1) and B's retry of an older region (c), ready %s in c+1, reports carry H1, H2, A and B's new bundle %h (first try %h)",
+                                    either(ready_low, "low", "HIGH"), retry_bundle, first_bundle));
+  endtask
+
+  // SCENARIOS OF THE PROTOCOL MODELS
+  // W and W2 share a page offset and differ in the page tag.
+
+  logic [47:3]  scene_w = word(36'hb_0000_1000, 20, 1);
+  logic [47:3]  scene_w2 = word(36'hb_0000_1001, 20, 1);
+
+  task automatic scene_v1();
+    logic [1:0]  r0;
+    logic [1:0]  r1;
+    logic [27:0] lb;
+    logic [27:0] sb = next_store_bundle();
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(2);
+    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
+    scene_at(3);
+    offer_load(0, scene_w, 8'hff, 2, r0, next_load_bundle());
+    lb = offer_ld_req[0].bundle;
+    offer_data(0, store_data(9400));
+    expect_resp(0, scene_base + 7, OUTCOME_FORWARD, 0, store_data(9400));
+    scene_at(4);
+    offer_address(1, scene_w, 8'hff, r0, sb);
+    expect_inv(scene_base + 8, sb, lb, r0, 0);
+    scene_at(7);
+    offer_data(1, store_data(9401));
+    scene_open(2, r1);
+    scene_at(8);
+    scene_retire(2);
+    scene_at(20);
+    if (!offer_retire) bench_fail($sformatf("region 0 retired in cycle %0d after the report of cycle 8", took_retire - scene_base));
+    rollback_region(r0);
+    offer_retire = 0;
+    case_end("scenario V1", "report in cycle 8 against the region offered for retire, retire held to cycle 20 and dropped after the rollback");
+  endtask
+
+  task automatic scene_r6();
+    logic [1:0]  r0;
+    logic [1:0]  r1;
+    logic [1:0]  r2;
+    logic [27:0] lb;
+    logic [27:0] sb = next_store_bundle();
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(2);
+    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
+    scene_open(1, r1);
+    scene_at(3);
+    offer_data(0, store_data(9410));
+    scene_at(4);
+    scene_retire(1);
+    scene_at(5);
+    offer_load(0, scene_w, 8'hff, 2, r1, next_load_bundle());
+    lb = offer_ld_req[0].bundle;
+    offer_data(1, store_data(9411));
+    expect_resp(0, scene_base + 9, OUTCOME_FORWARD, 0, store_data(9410));
+    scene_at(6);
+    offer_address(1, scene_w, 8'hff, r1, sb);
+    scene_open(2, r2);
+    expect_inv(scene_base + 10, sb, lb, r1, 0);
+    scene_at(8);
+    scene_retire_done();
+    scene_retire(2);
+    scene_at(24);
+    if (!offer_retire) bench_fail($sformatf("region 1 retired in cycle %0d after its report", took_retire - scene_base));
+    rollback_region(r1);
+    offer_retire = 0;
+    case_end("scenario R6", "region 0 retired, region 1's late store address reported and its retire held until the rollback");
+  endtask
+
+  task automatic scene_n3();
+    logic [1:0] r0;
+    logic [1:0] r1;
+    logic [1:0] r2;
+    int         load_at;
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(2);
+    scene_open(1, r1);
+    scene_at(3);
+    offer_address(1, scene_w, 8'hff, r1, next_store_bundle());
+    scene_at(4);
+    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
+    scene_at(7);
+    offer_data(0, store_data(9420));
+    scene_at(8);
+    scene_retire(1);
+    scene_at(10);
+    scene_retire_done();
+    offer_load(0, scene_w, 8'hff, 2, r1, next_load_bundle());
+    offer_data(1, store_data(9421));
+    scene_open(2, r2);
+    load_at = scene_base + 10;
+    expect_resp(0, load_at + 4, OUTCOME_FORWARD, 0, store_data(9421));
+    scene_at(12);
+    scene_retire(2);
+    scene_retire_done();
+    if (took_retire < load_at + 3) bench_fail($sformatf("region 1 retired %0d cycles after its load", took_retire - load_at));
+    case_end("scenario N3", $sformatf("retire offered with the region's load in the pipeline, accepted %0d cycles after the load", took_retire - load_at));
+  endtask
+
+  task automatic scene_r11();
+    logic [1:0]  r0;
+    logic [47:3] w2 = word(36'hb_0000_1000, 21, 2);
+    logic [47:3] w3 = word(36'hb_0000_1000, 22, 3);
+    logic [27:0] lb1;
+    logic [27:0] lb2;
+    logic [27:0] lb3;
+    logic [27:0] sb;
+    bit          held_off;
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(3);
+    offer_load(0, scene_w, 8'hff, 4, r0, next_load_bundle());
+    lb1 = offer_ld_req[0].bundle;
+    expect_resp(0, scene_base + 7, OUTCOME_CACHE, 0);
+    scene_at(5);
+    offer_data(0, store_data(9430));
+    scene_at(6);
+    sb = next_store_bundle();
+    offer_address(1, scene_w, 8'h02, r0, sb);
+    expect_inv(scene_base + 10, sb, lb1, r0, 0);
+    scene_at(7);
+    offer_load(0, w2, 8'hff, 4, r0, next_load_bundle());
+    lb2 = offer_ld_req[0].bundle;
+    sb = next_store_bundle();
+    offer_address(0, scene_w, 8'hff, r0, sb);
+    expect_inv(scene_base + 11, sb, lb1, r0, 0);
+    scene_at(8);
+    offer_load(0, w3, 8'hff, 4, r0, next_load_bundle());
+    lb3 = offer_ld_req[0].bundle;
+    scene_at(9);
+    offer_load(0, word(36'hb_0000_1000, 23, 4), 8'hff, 4, r0, next_load_bundle());
+    tick();
+    held_off = took_ld[0] != scene_base + 9;
+    if (!held_off) bench_fail("ld0 took a load in cycle 9 with both recovery writes waiting");
+    settle();
+    ticks(6);
+    sb = next_store_bundle();
+    offer_address(2, w2, 8'hff, r0, sb);
+    tick();
+    expect_inv(took_sa + 4, sb, lb2, r0, 0);
+    sb = next_store_bundle();
+    offer_address(3, w3, 8'hff, r0, sb);
+    tick();
+    expect_inv(took_sa + 4, sb, lb3, r0, 0);
+    ticks(6);
+    rollback_region(r0);
+    case_end("scenario R11", $sformatf("reports in cycles 10 and 11, ld0 ready %s in cycle 9, the load taken in cycle %0d, later reports carry L2's and L3's bundles",
+                                       either(held_off, "low", "HIGH"), took_ld[0] - case_start));
+  endtask
+
+  task automatic scene_r5();
+    logic [1:0] r0;
+    logic [1:0] r1;
+    logic [1:0] r2;
+    int         a;
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(2);
+    scene_open(1, r1);
+    scene_at(3);
+    offer_address(1, scene_w, 8'hff, r1, next_store_bundle());
+    scene_at(4);
+    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
+    scene_at(7);
+    offer_data(0, store_data(9440));
+    scene_at(8);
+    scene_retire(1);
+    lw_ready_drive = 0;
+    scene_at(10);
+    offer_data(1, store_data(9441));
+    scene_at(11);
+    scene_retire_done();
+    scene_retire(2);
+    scene_at(12);
+    scene_retire_done();
+    lw_ready_drive = 1;
+    scene_open(2, r2);
+    a = -1;
+    for (int i = 0; i < 40 && a < 0; i++) begin
+      tick();
+      if (model.slot[1] != null) if (model.slot[1].line_cycle != NEVER) a = model.slot[1].line_cycle;
+    end
+    if (a < 0) bench_fail("the line of seq 1 was not accepted");
+    else begin
+      while (edge_index < a + 3) tick();
+      load_expect(0, scene_w, 8'hff, 2, r2, OUTCOME_FORWARD, 0, store_data(9441));
+      if (took_ld[0] != a + 3) bench_fail("the load for cycle a + 3 came late");
+      load_expect(0, scene_w, 8'hff, 2, r2, OUTCOME_CACHE, 0);
+      if (took_ld[0] != a + 4) bench_fail("the load for cycle a + 4 came late");
+    end
+    case_end("scenario R5", $sformatf("line of seq 1 accepted in cycle %0d, load in a+3 forwarded, in a+4 cache", a - case_start));
+  endtask
+
+  task automatic scene_data_late();
+    logic [1:0] r0;
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(2);
+    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
+    scene_at(3);
+    offer_load(1, scene_w, 8'hff, 2, r0, next_load_bundle());
+    expect_resp(1, scene_base + 7, OUTCOME_REPLAY, {1'b1, CAUSE_NOT_PRESENT});
+    scene_at(4);
+    offer_data(0, store_data(9450));
+    scene_at(5);
+    case_end("scenario data half after the load", "data half in the cycle after the load, replay with cause 4");
+  endtask
+
+  task automatic scene_t1();
+    logic [1:0] ids[5];
+    case_begin();
+    scene_at(1);
+    scene_open(0, ids[0]);
+    scene_at(2);
+    offer_address(0, scene_w, 8'hff, ids[0], next_store_bundle());
+    scene_at(3);
+    offer_address(1, scene_w, 8'h02, ids[0], next_store_bundle());
+    scene_at(5);
+    offer_data(0, store_data(9460));
+    scene_at(6);
+    offer_data(1, store_data(9461));
+    scene_open(2, ids[1]);
+    scene_at(7);
+    scene_retire(2);
+    scene_at(8);
+    lw_ready_drive = 0;
+    scene_retire_done();
+    for (int i = 2; i < 5; i++) begin
+      scene_at(7 + i);
+      scene_open(2, ids[i]);
+    end
+    scene_at(12);
+    if (ids[4] != ids[0]) bench_fail("the fifth region does not reuse the first id");
+    offer_load(0, scene_w, 8'hff, 2, ids[4], next_load_bundle());
+    expect_resp(0, scene_base + 16, OUTCOME_REPLAY, {1'b0, CAUSE_PARTIAL});
+    scene_at(17);
+    case_end("scenario T1", "retired store of region 0 held with lw_ready low, load of the fifth region (id 0 again) replayed with cause 1");
+  endtask
+
+  task automatic scene_r1();
+    logic [1:0]  r0;
+    logic [1:0]  r1;
+    logic [27:0] lb;
+    logic [27:0] sb = next_store_bundle();
+    int          a;
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(2);
+    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
+    scene_at(3);
+    offer_data(0, store_data(9470));
+    scene_open(1, r1);
+    scene_at(4);
+    offer_data(1, store_data(9471));
+    scene_at(5);
+    offer_load(0, scene_w, 8'h01, 2, r1, next_load_bundle());
+    lb = offer_ld_req[0].bundle;
+    expect_resp(0, scene_base + 9, OUTCOME_FORWARD, 0, byte_select(store_data(9470), 8'h01));
+    scene_at(6);
+    scene_retire(1);
+    a = -1;
+    for (int i = 0; i < 40 && a < 0; i++) begin
+      tick();
+      if (model.slot[0] != null) if (model.slot[0].line_cycle != NEVER) a = model.slot[0].line_cycle;
+    end
+    if (a < 0) bench_fail("the line of seq 0 was not accepted");
+    else begin
+      while (edge_index < a + 5) tick();
+      offer_address(1, scene_w, 8'hff, r1, sb);
+      tick();
+      if (took_sa != a + 5) bench_fail("the store address for cycle a + 5 came late");
+      expect_inv(a + 9, sb, lb, r1, 0);
+    end
+    ticks(6);
+    rollback_region(r1);
+    case_end("scenario R1", $sformatf("line of seq 0 accepted in cycle %0d, store address in a+5 reported in a+9 against the load that read seq 0",
+                                      a - case_start));
+  endtask
+
+  task automatic scene_r2();
+    logic [1:0] r0;
+    int         valid_at = -1;
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(2);
+    offer_address(0, scene_w, 8'h02, r0, next_store_bundle());
+    scene_at(3);
+    offer_data(0, store_data(9480));
+    scene_at(4);
+    scene_retire(1);
+    scene_retire_done();
+    for (int i = 0; i < 20 && valid_at < 0; i++) begin
+      tick();
+      if (lw_valid) valid_at = edge_index - 1;
+    end
+    if (valid_at < 0 || valid_at > took_retire + 9)
+      bench_fail($sformatf("line of a lone store retired in cycle %0d not valid by cycle %0d", took_retire, took_retire + 9));
+    case_end("scenario R2", $sformatf("lone store retired in cycle %0d, its line valid in cycle %0d", took_retire - case_start, valid_at - case_start));
+  endtask
+
+  task automatic scene_r3();
+    logic [1:0] r0;
+    int         late = 0;
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(2);
+    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
+    scene_at(3);
+    for (int i = 0; i < 70; i++) begin
+      offer_load(0, scene_w, 8'hff, 1, r0, next_load_bundle());
+      tick();
+      if (took_ld[0] != edge_index - 1) late++;
+      settle();
+      expect_resp(0, took_ld[0] + 4, OUTCOME_REPLAY, {1'b1, CAUSE_NOT_PRESENT});
+      ticks(4);
+    end
+    if (late > 0) bench_fail($sformatf("%0d of 70 resends were not taken in the cycle offered", late));
+    offer_data(0, store_data(9490));
+    tick();
+    load_expect(0, scene_w, 8'hff, 1, r0, OUTCOME_FORWARD, 0, store_data(9490));
+    ticks(4);
+    case_end("scenario R3", "one load sent again 70 times, five cycles apart, each taken at once and replayed with cause 4, then forwarded");
+  endtask
+
+  task automatic scene_r4();
+    logic [1:0] r0;
+    logic [1:0] r1;
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+    scene_at(2);
+    scene_open(1, r1);
+    scene_at(3);
+    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
+    scene_at(4);
+    offer_data(0, store_data(9500));
+    scene_at(5);
+    offer_data(1, store_data(9501));
+    scene_at(6);
+    offer_address(1, scene_w2, 8'hff, r1, next_store_bundle());
+    scene_at(7);
+    offer_load(0, scene_w, 8'hff, 2, r1, next_load_bundle());
+    expect_resp(0, scene_base + 11, OUTCOME_REPLAY, {1'b1, CAUSE_TAG});
+    scene_at(12);
+    scene_retire(1);
+    scene_retire_done();
+    for (int i = 0; i < 3; i++) begin
+      load_expect(0, scene_w, 8'hff, 2, r1, OUTCOME_REPLAY, {1'b1, CAUSE_TAG});
+      ticks(8);
+    end
+    rollback_region(r1);
+    ticks(2);
+    case_end("scenario R4", "own-region page tag replay (cause 6) before and after the older region commits, until the rollback");
+  endtask
+
+  task automatic scene_t2();
+    logic [1:0]  ids[4];
+    logic [27:0] bundle;
+    bit          taken;
+    int          younger = 0;
+    case_begin();
+    scene_at(1);
+    scene_open(0, ids[0]);
+    scene_at(2);
+    offer_address(0, scene_w, 8'hff, ids[0], next_store_bundle());
+    scene_at(3);
+    offer_load(0, scene_w, 8'h01, 1, ids[0], next_load_bundle());
+    expect_resp(0, scene_base + 7, OUTCOME_REPLAY, {1'b1, CAUSE_NOT_PRESENT});
+    scene_at(4);
+    scene_open(1, ids[1]);
+    scene_at(5);
+    offer_data(0, store_data(9510));
+    scene_at(6);
+    scene_open(1, ids[2]);
+    scene_at(7);
+    scene_open(1, ids[3]);
+    scene_at(8);
+    for (int j = 0; j < RECORDS - 1; j++) begin
+      send_load(0, word(36'hb_0000_2000, 10 + j / 8, j % 8), 8'hff, 1, ids[1 + j % 3], bundle, taken, 20);
+      if (!taken) break;
+      if (took_ld[0] != edge_index - 1) bench_fail($sformatf("ld0 took younger load %0d late", j));
+      expect_resp(0, took_ld[0] + 4, OUTCOME_CACHE, 0);
+      younger++;
+    end
+    if (younger == RECORDS - 1) begin
+      send_load(0, word(36'hb_0000_2000, 40, 0), 8'hff, 1, ids[1], bundle, taken, 20);
+      if (taken) expect_resp(0, took_ld[0] + 4, OUTCOME_REPLAY, CAUSE_NO_RECORD);
+    end
+    if (younger == RECORDS - 1 && taken) begin
+      send_load(0, scene_w, 8'h01, 1, ids[0], bundle, taken, 20);
+      if (taken) expect_resp(0, took_ld[0] + 4, OUTCOME_FORWARD, 0, byte_select(store_data(9510), 8'h01));
+    end
+    ticks(6);
+    case_end("scenario T2", $sformatf("%0d loads of regions 1 to 3 beside the reserved record, a further load replayed with cause 7, the replayed load of region 0 forwarded",
+                                      younger));
+  endtask
+
+  // Random traffic whose oldest region holds its retire back, so younger regions run the ports out of
+  // records and the oldest region's own loads make the core roll them back.
+  task automatic record_pressure();
+    int loads = model.n_loads;
+    int refused = model.n_cause[7];
+    case_begin();
+    random_knobs();
+    k_hold_pct = 100;
+    k_hold_max = 300;
+    k_rollback_permille = 0;
+    k_load_pct = 100;
+    k_hoist_pct = 5;
+    k_unsent_pct = 0;
+    k_quiet_pct = 70;
+    k_region_min = 16;
+    k_region_max = 40;
+    engine_start();
+    ticks(1500);
+    engine_finish();
+    loads = model.n_loads - loads;
+    refused = model.n_cause[7] - refused;
+    if (refused == 0) bench_fail("no load was replayed for want of a record");
+    case_end("record pressure", $sformatf("%0d loads under random traffic with held retires, %0d replayed with cause 7",
+                                          loads, refused));
+  endtask
+
+  task automatic test_review();
+    error_stop = 2000;
+    settle_fatal = 0;
+    review_position();
+    review_retire_report();
+    review_records();
+    review_recovery();
+    scene_v1();
+    scene_r6();
+    scene_n3();
+    scene_r11();
+    scene_r5();
+    scene_data_late();
+    scene_t1();
+    scene_r1();
+    scene_r2();
+    scene_r3();
+    scene_r4();
+    scene_t2();
+    record_pressure();
+    model.error_limit = model.errors + 12;
+    bench_print_until = bench_errors + 12;
   endtask
 
   // RESETS IN MID-TRAFFIC
@@ -2633,6 +3534,7 @@ module midships_stb_tb;
       "cfg_reset":  test_cfg_reset();
       "registers":  test_registers();
       "random":     test_random();
+      "review":     test_review();
       default: begin
         bench_fail($sformatf("unknown test '%s'", test_name));
         finish_run("no test");
