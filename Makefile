@@ -10,4 +10,5 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: kit synth floorplan pdn place-global place bench check-floorplan ci"
+	@echo "targets: kit synth floorplan pdn place-global place cts route-global route final views eco"
+	@echo "         bench model check-floorplan check-kit check-m7 scan-shift reset-xprop ci signoff"

@@ -235,6 +235,13 @@ Buffers are those that ABC leaves; placement repairs them again.
      - 11,033
      - 353
      - 7,049
+   * - RTL at freeze (record reservation), cdac1ec
+     - 96
+     - 56,491
+     - 53,912
+     - 11,205
+     - 353
+     - 7,147
 
 Scan flops, hold buffers, repair and the clock tree add to every row, so even the smallest SLOTS
 lies above the planned 50,000 placed cells. We therefore set SLOTS to 96, the value of the accepted
@@ -247,25 +254,28 @@ Floorplan
 
 The outline follows from the floorplan netlist with the scan flops swapped in, at 48% starting
 utilization and a height of 1.6 times the width (flow/pnr/size_outline.tcl writes the arithmetic into
-flow/pnr/outline.tcl).
+flow/pnr/outline.tcl). It was computed again from the netlist of the RTL at freeze (commit cdac1ec)
+and is fixed from then on.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - standard cells, 11,033 flops as scan flops (+804.3 um2)
-     - 7,853.1 um2
+   * - standard cells, 11,205 flops as scan flops (+816.8 um2)
+     - 7,963.5 um2
    * - macros (six fakeregfile_128x64, two fakeram7_64x28)
      - 1,860.9 um2
-   * - core needed, (7,853.1 + 1,860.9) / 0.48
-     - 20,237.5 um2
-   * - core width, sqrt(20,237.5 / 1.6) snapped to the 0.054 um site
-     - 112.482 um (2,083 sites)
-   * - core height, 1.6 x width snapped to the 0.270 um row
-     - 180.090 um (667 rows)
+   * - core needed, (7,963.5 + 1,860.9) / 0.48
+     - 20,467.5 um2
+   * - core width, sqrt(20,467.5 / 1.6) = 113.103 um, snapped to the 0.054 um site
+     - 113.076 um (2,094 sites)
+   * - core height, 1.6 x 113.076 = 180.922 um, snapped to the 0.270 um row
+     - 180.900 um (670 rows)
+   * - core area and utilization at the floorplan
+     - 20,455.4 um2, 48.03%
    * - die, with 1.08 um margins west and east and 1.62 um north and south
-     - 114.642 x 183.330 um
+     - 115.236 x 184.140 um (21,219.6 um2)
 
 The data flow sets the macro places:
 

@@ -24,7 +24,7 @@ ci-lock:
 
 # Verdicts other than FAIL and ERROR end in exit 0: PARTIAL is the best that --only can give.
 ci-function:
-	signoff run signoff/midships_stb.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/midships_stb.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 ci-flow:
 	$(MAKE) --no-print-directory place-global

@@ -190,14 +190,21 @@ check macros {
     }
   }
 
-  # corner pairs flush with the north and south edges, no macro across the west middle
+  # Corner pairs stand within one period of rows and M4 tracks (the macro pins sit on M4 tracks)
+  # of the north and south edges. No macro lies across the west middle.
+  set m4_pitch [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set m4_pitch [um [expr {[lindex $m4_pitch 1] - [lindex $m4_pitch 0]}]]
+  set edge_gap_limit $row_height
+  while {abs(fmod($edge_gap_limit + 1e-6, $m4_pitch)) > 2e-6} {
+    set edge_gap_limit [expr {$edge_gap_limit + $row_height}]
+  }
   set top [tcl::mathfunc::max {*}[lmap inst $macros {um [[$inst getBBox] yMax]}]]
   set bottom [tcl::mathfunc::min {*}[lmap inst $macros {um [[$inst getBBox] yMin]}]]
-  if {$core_y1 - $top >= $row_height} {
-    lappend problems [format "the north-west pair leaves %.3f um, a row or more, to the north edge" [expr {$core_y1 - $top}]]
+  if {$core_y1 - $top >= $edge_gap_limit} {
+    lappend problems [format "the north-west pair leaves %.3f um to the north edge, %.3f um or more" [expr {$core_y1 - $top}] $edge_gap_limit]
   }
-  if {$bottom - $core_y0 >= $row_height} {
-    lappend problems [format "the south-west pair leaves %.3f um, a row or more, to the south edge" [expr {$bottom - $core_y0}]]
+  if {$bottom - $core_y0 >= $edge_gap_limit} {
+    lappend problems [format "the south-west pair leaves %.3f um to the south edge, %.3f um or more" [expr {$bottom - $core_y0}] $edge_gap_limit]
   }
   foreach inst $macros {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
