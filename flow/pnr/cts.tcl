@@ -4,6 +4,14 @@ set_thread_count 6
 set start [clock seconds]
 open_stage [file normalize $::env(PNR_PLACED)]
 set block [ord::get_db_block]
+
+proc report_stage {stage} {
+  foreach corner {slow fast} {
+    puts [format "TIMING %s %-4s setup %.1f tns %.1f hold %.1f tns %.1f" $stage $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # The tree runs on M4 to M7, mostly M5, whose resistance is well under the
@@ -57,8 +65,7 @@ foreach inst [$block getInsts] {
 puts "CTS [expr {[llength $macro_clock_pins] / 2}] macro clock pins held off the tree"
 
 # CLOCK TREE
-set clock_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -buf_list $clock_buffer -root_buf BUFx24_ASAP7_75t_L \
+clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
@@ -177,12 +184,7 @@ foreach port {core_clk cfg_clk} {
 }
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
-
-foreach corner {slow fast} {
-  puts [format "TIMING cts-tree %-4s setup %.1f tns %.1f hold %.1f tns %.1f" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-}
+report_stage cts-tree
 
 # TIMING REPAIR
 set hold_margin 15
@@ -198,7 +200,7 @@ estimate_parasitics -placement
 read_sdc [file join $root_dir flow constraints shift.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts [format "TIMING cts-shift hold slow %.1f fast %.1f" [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+report_stage cts-shift
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 read_sdc $sdc_func
@@ -206,15 +208,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPORT
-foreach corner {slow fast} {
-  puts [format "TIMING cts %-4s setup %.1f tns %.1f hold %.1f tns %.1f" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-}
+report_stage cts
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 report_design_area
 puts "CELLS cts [llength [$block getInsts]] instances"
 puts "RUNTIME cts [expr {[clock seconds] - $start}] s"
 
+# New buffers come without supplies.
+global_connect
 write_db $build_dir/4_cts.odb

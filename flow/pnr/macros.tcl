@@ -12,6 +12,51 @@ proc row_up {y} {
   return [expr {$y0 + ceil(($y - $y0) / $::row_height - 1e-6) * $::row_height}]
 }
 
+# PIN TRACKS
+# M4 takes wires on its tracks only (RIGHTWAYONGRIDONLY), and the macro pins
+# are M4 stubs at their pin edge. A pin between tracks can then be reached only
+# by a via to M5, and at the west edge every pin of a macro falls on one M5
+# track, which the detailed router cannot share out (DRT-0255). Each macro
+# therefore stands on a row that also puts its pins on M4 tracks.
+set pin_layer [[ord::get_db_tech] findLayer M4]
+set pin_tracks [lsort -integer [[$block findTrackGrid $pin_layer] getGridY]]
+set track_origin [lindex $pin_tracks 0]
+set track_pitch [expr {[lindex $pin_tracks 1] - $track_origin}]
+
+proc pin_phase {master} {
+  set phases {}
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[$box getTechLayer] eq $::pin_layer} {
+          dict set phases [expr {(([$box yMin] + [$box yMax]) / 2) % $::track_pitch}] 1
+        }
+      }
+    }
+  }
+  if {[dict size $phases] != 1} {
+    error "[$master getName] has M4 pins at [dict size $phases] track phases"
+  }
+  return [lindex [dict keys $phases] 0]
+}
+
+# The nearest row at or beyond y, in the direction given, on which the pins
+# of inst land on tracks.
+proc pin_row {inst y direction} {
+  set phase [pin_phase [$inst getMaster]]
+  set y [expr {$direction > 0 ? [row_up $y] : [row_down $y]}]
+  for {set step 0} {$step < $::track_pitch} {incr step} {
+    if {([dbu $y] + $phase - $::track_origin) % $::track_pitch == 0} {
+      return $y
+    }
+    set y [expr {$y + $direction * $::row_height}]
+  }
+  error "no row puts the pins of [[$inst getMaster] getName] on M4 tracks"
+}
+
 proc site_snap {x} {
   set x0 [lindex $::core_area 0]
   return [expr {$x0 + round(($x - $x0) / $::site_width) * $::site_width}]
@@ -43,19 +88,20 @@ set recovery_height [um [[$recovery0 getMaster] getHeight]]
 
 # WEST CORNERS
 # Load port 0's pair goes in the north-west corner and port 1's in the
-# south-west, mirrored so the pin edge faces the logic. Each stack stays within a row of the
-# core edge, so no sliver rows form.
-put_macro $ld0_data $core_x0 [row_down [expr {$core_y1 - $regfile_height}]] MY
+# south-west, mirrored so the pin edge faces the logic. A row that puts the pins
+# on tracks repeats every 2.16 um, so a corner macro stands less than that off
+# the core edge. The rows between run the full core width, so none is a sliver.
+put_macro $ld0_data $core_x0 [pin_row $ld0_data [expr {$core_y1 - $regfile_height}] -1] MY
 set y [um [[$ld0_data getBBox] yMin]]
-put_macro $ld0_tag $core_x0 [row_down [expr {$y - $regfile_height}]] MY
-put_macro $ld1_data $core_x0 $core_y0 MY
+put_macro $ld0_tag $core_x0 [pin_row $ld0_tag [expr {$y - $regfile_height}] -1] MY
+put_macro $ld1_data $core_x0 [pin_row $ld1_data $core_y0 1] MY
 set y [um [[$ld1_data getBBox] yMax]]
-put_macro $ld1_tag $core_x0 [row_up $y] MY
+put_macro $ld1_tag $core_x0 [pin_row $ld1_tag $y 1] MY
 
 # WEST MIDDLE
 # The centre of the west edge stays free for the load and store broadcasts.
-put_macro $recovery0 $core_x0 [row_up [expr {$core_mid_y + $west_middle_free / 2}]] MY
-put_macro $recovery1 $core_x0 [row_down [expr {$core_mid_y - $west_middle_free / 2 - $recovery_height}]] MY
+put_macro $recovery0 $core_x0 [pin_row $recovery0 [expr {$core_mid_y + $west_middle_free / 2}] 1] MY
+put_macro $recovery1 $core_x0 [pin_row $recovery1 [expr {$core_mid_y - $west_middle_free / 2 - $recovery_height}] -1] MY
 
 # EAST MIDDLE
 # The commit copies sit on the strap pair nearest the east edge that still
@@ -66,9 +112,9 @@ foreach centre [lreverse $pair_centres] {
     break
   }
 }
-put_macro $commit_data $x [row_up $core_mid_y] R0
+put_macro $commit_data $x [pin_row $commit_data $core_mid_y 1] R0
 set y [um [[$commit_data getBBox] yMin]]
-put_macro $commit_tag $x [row_down [expr {$y - $regfile_height}]] R0
+put_macro $commit_tag $x [pin_row $commit_tag [expr {$y - $regfile_height}] -1] R0
 puts [format "MACRO line buffer strip %.2f um wide" [expr {$core_x1 - $x - $regfile_width}]]
 
 # HALOS
