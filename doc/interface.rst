@@ -335,8 +335,8 @@ and whose byte mask overlaps the load's. The page tag is not part of the match.
      - forwarded (1)
      - 0
 
-Let F be the oldest sequence number held at the start of cycle u+1, or the next number after the
-newest freed store when none is held. A load whose position gives ``pos - F > 96`` could have older
+Let F be the sequence number one past the newest store freed by the end of cycle u (the value that
+``st_free_seq`` shows in cycle u+3). A load whose position gives ``pos - F > 96`` could have older
 stores that are not yet sent and would take the slots of held ones, so no version it finds can be
 trusted. Such a load is replayed for position too far. A core that keeps ``pos - st_free_seq`` within
 96 in the cycle of the request never sees this cause, because ``st_free_seq`` never runs ahead of F.
@@ -379,7 +379,8 @@ Load records
 Each port keeps 64 load records, shared by the open regions. A load accepted in cycle u takes a
 record of its port: one that a replay of its own region left reserved, else a free one. A record
 counts for a load accepted in cycle u when it is free or reserved for the load's region at the start
-of cycle u and the load accepted in cycle u-1 on that port did not take it. A load that finds none
+of cycle u and the load accepted in cycle u-1 on that port did not take it. A load removed by a
+rollback accepted in its own cycle takes no record. A load that finds none
 takes no record and is replayed with cause no record (7).
 
 A replay keeps the load's record, reserved for the load's region, from the end of cycle u+3. Only a

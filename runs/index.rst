@@ -85,3 +85,14 @@ an estimate. Records of the runs are beside this file.
      - n/a
      - n/a
      - bench_mutants.rst
+   * - review cases S1 to S4, record reservation
+     - cdac1ec
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_review_cases.rst

@@ -2579,13 +2579,14 @@ module midships_stb_tb;
     logic [35:0] tag = 36'ha_0000_0303;
     logic [47:3] w = word(tag, 2, 0);
     logic [27:0] bundle;
-    logic [27:0] port_bundle[2][RECORDS];
     bit          taken;
     int          u;
     int          retire_at;
     int          refused = 0;
     int          granted = 0;
-    int          filled[2] = '{0, 0};
+    int          filled = 0;
+    int          full_rounds = 0;
+    int          reserve_retries = 0;
 
     // region A with 64 loads on ld0, the last one replayed
     case_begin();
@@ -2598,10 +2599,10 @@ module midships_stb_tb;
       if (!taken) break;
       if (took_ld[0] != edge_index - 1) bench_fail($sformatf("ld0 took load %0d of region A late", j));
       expect_resp(0, took_ld[0] + 4, OUTCOME_CACHE, 0);
-      filled[0]++;
+      filled++;
     end
-    if (filled[0] == RECORDS - 1) send_load(0, w, 8'hff, 1, a, bundle, taken, 20);
-    if (filled[0] == RECORDS - 1 && taken) begin
+    if (filled == RECORDS - 1) send_load(0, w, 8'hff, 1, a, bundle, taken, 20);
+    if (filled == RECORDS - 1 && taken) begin
       u = took_ld[0];
       expect_resp(0, u + 4, OUTCOME_REPLAY, {1'b1, CAUSE_NOT_PRESENT});
 
@@ -2637,44 +2638,114 @@ module midships_stb_tb;
     end
     ticks(6);
 
-    // 64 loads of one region on each port, then a probe store per record
+    // every record of both ports under each region id
     fresh_start();
-    for (int probed = 0; probed < 2; probed++) begin
-      logic [1:0] c;
-      bit         all_taken = 1;
-      int         count = 0;
-      open_region(0, c);
-      for (int j = 0; j < RECORDS && all_taken; j++) begin
-        for (int p = 0; p < 2; p++) begin
-          offer_load(p, word(tag ^ 36'h8, 16 + j / 8, j % 8), 8'(1) << p, RECORDS, c, next_load_bundle());
-          port_bundle[p][j] = offer_ld_req[p].bundle;
-        end
-        tick();
-        for (int p = 0; p < 2; p++) begin
-          if (took_ld[p] == edge_index - 1) expect_resp(p, took_ld[p] + 4, OUTCOME_CACHE, 0);
-          else begin
-            bench_fail($sformatf("ld%0d did not take load %0d of one region in consecutive cycles", p, j));
-            all_taken = 0;
-          end
-        end
-        if (all_taken) count++;
+    for (int id = 0; id < 4; id++) begin
+      for (int probed = 0; probed < 2; probed++) begin
+        bit done;
+        probe_round(tag ^ 36'h8, probed, done);
+        full_rounds += int'(done);
       end
-      if (probed == 0) filled[1] = count;
-      if (!all_taken) break;
+      for (int phase = 0; phase < 5; phase++) reserve_round(tag ^ 36'h10, phase, reserve_retries);
+      advance_id(2'(id + 1));
+    end
+    case_end("review S3", $sformatf("region A %0d of 64 loads on ld0 with the last replayed, B's 8 loads in cycles u+1 to u+8 cause 7, retry forwarded, B %0d loads cause 7 up to the retire and %0d with a record after; %0d of 8 rounds of 64 loads on both ports with a probe per record, %0d retries of reserved records with the ports full, region ids 0 to 3",
+                                    filled + int'(filled == RECORDS - 1 && taken), refused, granted, full_rounds, reserve_retries));
+  endtask
+
+  // Open and retire empty regions at seq 0 until the next id is the one wanted.
+  task automatic advance_id(logic [1:0] want);
+    logic [1:0] r;
+    while (dir_next_id != want) begin
+      open_region(0, r);
+      retire_region(0);
+    end
+  endtask
+
+  // 64 loads of one region on both ports in consecutive cycles, then a probe store against each load of
+  // one port. Loads read the cache, so every probe is reported with its own load's bundle.
+  task automatic probe_round(logic [35:0] tag, int probed, output bit done);
+    logic [1:0]  c;
+    logic [27:0] port_bundle[2][RECORDS];
+    done = 1;
+    open_region(0, c);
+    for (int j = 0; j < RECORDS && done; j++) begin
+      for (int p = 0; p < 2; p++) begin
+        offer_load(p, word(tag, 16 + j / 8, j % 8), 8'(1) << p, RECORDS, c, next_load_bundle());
+        port_bundle[p][j] = offer_ld_req[p].bundle;
+      end
+      tick();
+      for (int p = 0; p < 2; p++) begin
+        if (took_ld[p] == edge_index - 1) expect_resp(p, took_ld[p] + 4, OUTCOME_CACHE, 0);
+        else begin
+          bench_fail($sformatf("ld%0d did not take load %0d of region %0d in consecutive cycles", p, j, c));
+          done = 0;
+        end
+      end
+    end
+    if (done) begin
       ticks(2);
       for (int j = 0; j < RECORDS; j++) begin
         logic [27:0] sb = next_store_bundle();
-        offer_address(8'(j), word(tag ^ 36'h8, 16 + j / 8, j % 8), 8'(1) << probed, c, sb);
+        offer_address(8'(j), word(tag, 16 + j / 8, j % 8), 8'(1) << probed, c, sb);
         tick();
         expect_inv(took_sa + 4, sb, port_bundle[probed][j], c, 1'(probed));
       end
-      ticks(6);
-      rollback_region(c);
-      forget_stores(0, RECORDS);
-      ticks(2);
     end
-    case_end("review S3", $sformatf("region A %0d of 64 loads on ld0 with the last replayed, B's 8 loads in cycles u+1 to u+8 cause 7, retry forwarded, B %0d loads cause 7 up to the retire and %0d with a record after; %0d loads of one region per port, each record hit by its own probe on both ports",
-                                    filled[0] + int'(filled[0] == RECORDS - 1 && taken), refused, granted, filled[1]));
+    ticks(6);
+    rollback_region(c);
+    offer_ld = '{0, 0};      // a load still offered belongs to the removed region
+    forget_stores(0, RECORDS);
+    ticks(2);
+  endtask
+
+  // 64 loads of one region on both ports, of which some replay against store 0 while its data is held
+  // back. Phases 0 to 3 replay every fifth load, whose record the region's next loads take over, and
+  // phase 4 replays the last four. The replayed loads come again once the data is in, and with the
+  // ports full they find records only if every reservation was honoured.
+  task automatic reserve_round(logic [35:0] tag, int phase, inout int retries);
+    logic [1:0]  c;
+    logic [47:3] shared = word(tag, 1, 0);
+    int          again[$];
+    bit          done = 1;
+    open_region(0, c);
+    offer_address(0, shared, 8'hff, c, next_store_bundle());
+    tick();
+    for (int j = 0; j < RECORDS && done; j++) begin
+      bit replay = phase < 4 ? j % 5 == phase : j >= RECORDS - 4;
+      for (int p = 0; p < 2; p++)
+        offer_load(p, replay ? shared : word(tag, 16 + j / 8, j % 8), 8'(1) << p, 1, c, next_load_bundle());
+      tick();
+      for (int p = 0; p < 2; p++) begin
+        if (took_ld[p] != edge_index - 1) begin
+          bench_fail($sformatf("ld%0d did not take load %0d of region %0d in consecutive cycles", p, j, c));
+          done = 0;
+        end
+        else if (replay) expect_resp(p, took_ld[p] + 4, OUTCOME_REPLAY, {1'b1, CAUSE_NOT_PRESENT});
+        else expect_resp(p, took_ld[p] + 4, OUTCOME_CACHE, 0);
+      end
+      if (replay) again.push_back(j);
+    end
+    ticks(4);
+    offer_data(0, store_data(9600 + phase));
+    tick();
+    foreach (again[i]) if (done) begin
+      for (int p = 0; p < 2; p++) offer_load(p, shared, 8'(1) << p, 1, c, next_load_bundle());
+      tick();
+      for (int p = 0; p < 2; p++) begin
+        if (took_ld[p] != edge_index - 1) begin
+          bench_fail($sformatf("ld%0d did not take a retry of region %0d", p, c));
+          done = 0;
+        end
+        else expect_resp(p, took_ld[p] + 4, OUTCOME_FORWARD, 0, byte_select(store_data(9600 + phase), 8'(1) << p));
+      end
+      retries += 2;
+    end
+    ticks(6);
+    rollback_region(c);
+    offer_ld = '{0, 0};      // a load still offered belongs to the removed region
+    forget_stores(0, 1);
+    ticks(2);
   endtask
 
   // S4 TWO RECOVERY READS IN A ROW
