@@ -254,8 +254,9 @@ Floorplan
 
 The outline follows from the floorplan netlist with the scan flops swapped in, at 48% starting
 utilization and a height of 1.6 times the width (flow/pnr/size_outline.tcl writes the arithmetic into
-flow/pnr/outline.tcl). It was computed again from the netlist of the RTL at freeze (commit cdac1ec)
-and is fixed from then on.
+flow/pnr/outline.tcl). The RTL froze at commit cdac1ec, after the record reservation that the later
+review called for, and from then on an RTL change needs a reason from a report, a review or a failing
+test. The outline was computed again from the netlist of the frozen RTL and is fixed.
 
 .. list-table::
    :header-rows: 1
