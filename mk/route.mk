@@ -38,7 +38,7 @@ define route_stage
 	mv $(ROUTE_REPORTS)/$(1).inputs $(ROUTE_REPORTS)/$(1).sha1
 endef
 
-.PHONY: cts route route-global final views eco check-m7 check-m7-selftest
+.PHONY: cts route route-global route-fix final views eco check-m7 check-m7-selftest
 
 cts: kit | $(ROUTE_UPSTREAM)
 	@test -n "$(ROUTE_PLACED)" || { echo "cts: no placed database 3_place*.odb in $(ROUTE_DIR)"; exit 1; }
@@ -53,8 +53,14 @@ route-global: cts
 route: route-global
 	$(call route_stage,route,flow/pnr/route.tcl,$(ROUTE_DIR)/5_1_grt.odb,$(ROUTE_DIR)/5_route.odb,ROUTE_STEP=detailed)
 
-final: route
-	$(call route_stage,final,flow/pnr/finish.tcl,$(ROUTE_DIR)/5_route.odb,\
+# The router's last markers are cleared by moving a cell beside each and
+# routing its nets again. ROUTE_FIX_UPSTREAM= starts from an existing 5_route.odb.
+ROUTE_FIX_UPSTREAM ?= route
+route-fix: kit | $(ROUTE_FIX_UPSTREAM)
+	$(call route_stage,route-fix,flow/pnr/route_fix.tcl,$(ROUTE_DIR)/5_route.odb,$(ROUTE_DIR)/5_2_route.odb,)
+
+final: route-fix
+	$(call route_stage,final,flow/pnr/finish.tcl,$(ROUTE_DIR)/5_2_route.odb,\
 		$(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.def $(ROUTE_DIR)/6_final.gds,)
 
 # VIEWS

@@ -5,7 +5,7 @@ set start [clock seconds]
 set report_dir [file normalize $::env(ROUTE_REPORTS)]
 read_physical
 read_timing
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_route.odb
 set block [ord::get_db_block]
 set_parasitics
 

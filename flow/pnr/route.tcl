@@ -155,7 +155,5 @@ estimate_parasitics -global_routing
 report_stage route
 # New buffers come without supplies.
 global_connect
+# The markers left go to the route-fix stage, which fails on any it cannot clear.
 write_db $build_dir/5_route.odb
-if {$violations > 0} {
-  error "$violations routing violations left, markers in $report_dir/5_route_drc.rpt"
-}
