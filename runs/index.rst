@@ -96,3 +96,25 @@ an estimate. Records of the runs are beside this file.
      - n/a
      - n/a
      - bench_review_cases.rst
+   * - frozen RTL in the previous outline, tree and routing
+     - cdac1ec
+     - detailed route, route-fix
+     - +0.8 (global-route parasitics)
+     - 0
+     - +18.7 slow, +10.2 fast
+     - 0
+     - 1 left by the router, 0 after route-fix
+     - 69,647
+     - 11,541
+     - routing_first.rst
+   * - make signoff, clean checkout, frozen outline
+     - de37fab, e358eb7
+     - GDS, views, sign-off run
+     - +13.6 (extracted)
+     - 0
+     - +19.1 slow, +4.4 fast
+     - 0
+     - router 0; sign-off 8 (M9.L.1)
+     - 70,402
+     - 9,684 (sign-off figure)
+     - routing_first.rst, signoff_first.rst

@@ -42,7 +42,7 @@ module reset_xprop_tb;
   wire         s_axi_bvalid;
   wire         s_axi_arready;
   wire         s_axi_rvalid;
-  wire [7:0]   scan_out;
+  wire [7:0]   scan_out;   // last flop of each chain, which has no reset, so not checked
 
   // Every valid input is low, as its own driver is reset. Data and addresses
   // are X. Ready inputs are X too, because nothing that the block offers waits
@@ -184,7 +184,6 @@ module reset_xprop_tb;
         check("s_axi_bvalid", s_axi_bvalid, 1, cycle);
         check("s_axi_arready", s_axi_arready, 1, cycle);
         check("s_axi_rvalid", s_axi_rvalid, 1, cycle);
-        check("scan_out", scan_out, 8, cycle);
       end
     end
 

@@ -7,33 +7,41 @@ early and reports the inversion, and commits retired stores in order as merged 6
 It is closed flat as one level, `midships_stb`, on a restricted ASAP7 cell list at 800 MHz, with
 eight SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 ## Targets and results
 
-The design is not signed off: no full `signoff run` has been made yet, and the items below marked
-open are the next work. Figures name the run and commit that gave them; timing rests on a
-typical-only macro view, so every timing figure is an estimate.
+The design is not signed off. A full `signoff run` on the routed, filled GDS of the frozen RTL (from
+`make signoff` in a clean checkout of de37fab, resumed at e358eb7 after the fill fix) gave SIGNOFF
+FAIL with 24 checks passing and five failing. Four of them stand in signoff/pending with their figures
+and the fifth (structure) now passes with listed exceptions. Timing rests on typical-only macro
+views, so every timing figure is an estimate. The RTL froze at commit cdac1ec (record reservation),
+and from then on an RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Status | Run (commit) |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1,250 ps, WNS >= 0 | WNS -0.3 ps, TNS -0.5 ps at placement, ideal clocks | open (placement target of -62 ps met) | placement, runs/placement_first.rst (f845328) |
-| cfg_clk setup | 2,500 ps | met at placement (worst +555.6 ps) | open until routed | same |
-| hold at FF, 10 ps uncertainty | >= 0 | not measured (no clock tree yet) | open | none |
-| load request to data or replay | <= 5 cycles | 4 | met | bench `test=*`, runs/bench_first_runs.rst (35a2af9) |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | WNS >= 0 at 1,250 ps | +13.6 ps (func SS), TNS 0 | met | signoff run, runs/signoff_first.rst (e358eb7) |
+| hold, 10 ps uncertainty | >= 0 at SS, TT, FF | +4.4 ps (FF, func and shift), +19.1 ps (SS) | met | same |
+| shift mode (100 MHz) | setup and hold >= 0 | setup +1,207 ps, hold +4.4 ps | met | same |
+| cfg_clk setup and crossings | 2,500 ps, synchronous | crossings PASS, core_clk and cfg_clk mean arrivals 8.5 ps apart (slow) | met | same, runs/routing_first.rst |
+| load request to data or replay | <= 5 cycles | 4 | met | bench, runs/bench_review_cases.rst (cdac1ec) |
 | store address to inversion flag | <= 4 cycles | 4 | met | same |
-| sustained throughput, two loads and one store per cycle | >= 300 ops / 100 cycles | 300 | met | bench `test=workload` (35a2af9) |
+| sustained throughput, two loads and one store per cycle | >= 300 ops / 100 cycles | 300 | met | bench `test=workload` (cdac1ec) |
 | slots | 96 to 128 | 96 | set from the cell counts | runs/synthesis_field_gates.rst (83d1f8f) |
-| placed cells | about 50,000 (ceiling 100,000) | 56,878 (+3,040 taps) before the clock tree | noted | placement (f845328) |
-| outline | 1.6:1, long edges west and east, 48% | core 112.482 x 180.090 um (1.601), 47.95% at the floorplan, 48.8% placed | met | flow/pnr/outline.tcl, `make check-floorplan` |
-| scan | 8 chains within 10% | 8 chains of 1,387 or 1,388 flops (0.1%), one lockup latch | met at placement | scan stitch in `make place` (f845328) |
-| layers | signals M1-M7, every third M7 track free, power M8-M9 | 597 of 1,791 M7 tracks reserved, no supply strap on M3-M7 | met at placement, routed check open | `make check-floorplan` |
-| static IR drop | 2% per rail | 1.59% VDD, 1.69% VSS, one-off estimate at placement, default activity | open until sign-off | runs/placement_first.rst |
-| cell audit | zero banned, SLVT <= 25% | zero banned, SLVT 8.2% of placed logic | met at placement, routed audit open | `make check-kit` on 3_place.odb |
-| mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 95% (19 of 20) | met | `signoff run --only mutants`, runs/bench_mutants.rst (8bbb694) |
-| coverage | 90% lines and branches | not run | open | none |
-| protocol models (Murphi) | pass, each under 5 minutes | messages 5,610,320 states (187 s), pipeline configurations pass | met; counterexamples not yet bench runs | `make model`, doc/models.rst |
-| sign-off | SIGNOFF PASS | `--only lock,design,bench,mutants` and `--early` on the placed database: PARTIAL, every check run passes | open (no full run yet) | CI |
+| cells | about 50,000 placed (ceiling 100,000) | 56,491 synthesized, 57,299 placed (+3,060 taps), 70,402 routed | noted | `make signoff` (de37fab) |
+| outline, frozen | 1.6:1, long edges west and east, 48% | die 115.236 x 184.140 um (21,219.6 um2), core 113.076 x 180.900 um, 48.03% at the floorplan | met | flow/pnr/outline.tcl, doc/plan.rst (51d9fca) |
+| scan | 8 chains within 10% | 8 chains of 1,400 or 1,401 flops (0.1%), one lockup latch | met | `make signoff` (de37fab) |
+| routing | no overflow, no DRC | overflow 0; router 0 violations; sign-off DRC 8 markers of M9.L.1 | open (pending) | runs/routing_first.rst, signoff run |
+| layers | signals M1-M7, every third M7 track free, power M8-M9 | 601 of 1,801 M7 tracks reserved, 0 shapes on them | met | `make check-m7` on 6_final.odb |
+| static IR drop | 2% per rail | 1.99% VDD, 1.92% VSS (1.5 mW a macro) | met | signoff run (e358eb7) |
+| power | reported | 59.9 mW at TT on the workload run | noted | same |
+| cell audit, routed database | zero banned, SLVT <= 25% | zero banned, SLVT 8.2% of logic instances | met | `make check-kit` on 6_final.odb |
+| clock slew | 60 ps | 94.3 ps on 30 clock pins at TT (SS and FF pass) | open (pending) | signoff run |
+| slew and port buffers | 0.32 ns, buffered ports | 10 pins over (worst 1.472 ns), 57 ports unbuffered | open (pending) | signoff run |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | met | runs/bench_review_cases.rst (f4b12af) |
+| coverage | 90% lines and branches | 100% lines, 100% branches | met | CI (296679b) |
+| protocol models (Murphi) | pass, each under 5 minutes | pass (run before the record reservation) | met for the rules they hold | `make model`, doc/models.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, clocks, electrical, record (pending), structure (fixed since) | open | runs/signoff_first.rst |
 
 ## Building and testing
 
@@ -47,6 +55,9 @@ the project's own checks, and closes with a line `N passed, N failed`.
 | `make kit` | restricted copy of the kit's cell LEF and Liberty under build/kit |
 | `make synth` | synthesis on the restricted list (build/synth/midships_stb.v) |
 | `make place-global`, `make place` | floorplan, power grid, scan swap, global and detailed placement |
+| `make cts`, `make route-global`, `make route`, `make route-fix`, `make final` | clock tree, global and detailed route, the last markers, fill and GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order |
+| `make signoff` | the whole level from the sources, the sign-off command and the project's own checks |
 | `make bench` | the testbench, every run, on the RTL |
 | `make model` | the two Murphi models (outside CI) |
 | `make ci` | everything CI runs |
