@@ -103,9 +103,10 @@ Run on the same build with the make targets that ``make signoff`` calls.
        no reset. scan_out carries chain data and is no control output, so the check no longer
        counts it; run again, RTL and netlist PASS
      - catches a reset removed from the AXI read channel
-   * - scan shift simulation of the final netlist
-     - see the README's table
-     - catches a chain cut in the middle
+   * - scan shift simulation of the final netlist (Icarus)
+     - PASS: every chain (1,400 or 1,401 flops, five inverting) shifted 1,465 bits with none wrong,
+       912 s of simulation
+     - a copy with chain 3 cut fails on chain 3 alone (987 s)
 
 What was not run
 ----------------

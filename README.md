@@ -30,7 +30,7 @@ and from then on an RTL change needs a reason from a report, a review or a faili
 | slots | 96 to 128 | 96 | set from the cell counts | runs/synthesis_field_gates.rst (83d1f8f) |
 | cells | about 50,000 placed (ceiling 100,000) | 56,491 synthesized, 57,299 placed (+3,060 taps), 70,402 routed | noted | `make signoff` (de37fab) |
 | outline, frozen | 1.6:1, long edges west and east, 48% | die 115.236 x 184.140 um (21,219.6 um2), core 113.076 x 180.900 um, 48.03% at the floorplan | met | flow/pnr/outline.tcl, doc/plan.rst (51d9fca) |
-| scan | 8 chains within 10% | 8 chains of 1,400 or 1,401 flops (0.1%), one lockup latch | met | `make signoff` (de37fab) |
+| scan | 8 chains within 10% | 8 chains of 1,400 or 1,401 flops (0.1%), one lockup latch; shift simulation of the final netlist passes on every chain | met | `make signoff` (de37fab), runs/signoff_first.rst |
 | routing | no overflow, no DRC | overflow 0; router 0 violations; sign-off DRC 8 markers of M9.L.1 | open (pending) | runs/routing_first.rst, signoff run |
 | layers | signals M1-M7, every third M7 track free, power M8-M9 | 601 of 1,801 M7 tracks reserved, 0 shapes on them | met | `make check-m7` on 6_final.odb |
 | static IR drop | 2% per rail | 1.99% VDD, 1.92% VSS (1.5 mW a macro) | met | signoff run (e358eb7) |
