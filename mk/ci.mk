@@ -1,10 +1,18 @@
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/ci
-CI_STEPS := lock function flow early floorplan cells selftests
+CI_STEPS := lock flow early floorplan cells selftests
+CI_PARALLEL := function
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# The function step runs beside the others, which need none of its results.
+.PHONY: ci $(addprefix ci-,$(CI_STEPS) $(CI_PARALLEL))
 ci:
 	@mkdir -p $(CI_DIR); \
+	for step in $(CI_PARALLEL); do \
+		rm -f $(CI_DIR)/$$step.status; \
+		( start=$$(date +%s); \
+		  $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; \
+		  echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.status ) & \
+	done; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
@@ -14,6 +22,13 @@ ci:
 			failed=$$((failed + 1)); verdict=FAIL; \
 		fi; \
 		echo "ci: $$step $$verdict ($$(( $$(date +%s) - start )) s)"; \
+		tail -15 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
+	done; \
+	wait; \
+	for step in $(CI_PARALLEL); do \
+		read status seconds < $(CI_DIR)/$$step.status || { status=1; seconds=0; }; \
+		if test "$$status" = 0; then passed=$$((passed + 1)); verdict=PASS; else failed=$$((failed + 1)); verdict=FAIL; fi; \
+		echo "ci: $$step $$verdict ($$seconds s, beside the others)"; \
 		tail -15 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -36,7 +36,7 @@ define pnr_run
 	@start=$$(date +%s); \
 	if ! (cd $(PNR_DIR) && $(PNR_ENV) $(OPENROAD) -no_init -exit $(abspath $(PNR_FLOW)/$(1).tcl)) > $(PNR_DIR)/$(2).log 2>&1; then \
 	  tail -30 $(PNR_DIR)/$(2).log; echo "pnr: $(1) failed, see $(PNR_DIR)/$(2).log"; exit 1; fi; \
-	grep -E '^(OUTLINE|SCAN|MACRO|CHANNEL|PINS|M7|GRID|PLACE|STITCH|TIMING|CHECK) ' $(PNR_DIR)/$(2).log || true; \
+	grep -E '^(OUTLINE|SCAN|MACRO|CHANNEL|PINS|M7|GRID|PLACE|STITCH|TIMING|CHECK|CELLS|PORTS) ' $(PNR_DIR)/$(2).log || true; \
 	if grep -E 'WARNING STA-[0-9]+.*not found' $(PNR_DIR)/$(2).log; then \
 	  echo "pnr: $(1) read a constraint that matches nothing"; exit 1; fi; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/times.txt

@@ -34,7 +34,7 @@ define route_stage
 	$(ROUTE_ENV) $(5) openroad -no_splash -exit $(2) > $(ROUTE_REPORTS)/$(1).log 2>&1 \
 		|| { tail -30 $(ROUTE_REPORTS)/$(1).log; echo "$(1): failed"; exit 1; }; \
 	for file in $(4); do test -s $$file || { echo "$(1): $$file was not written"; exit 1; }; done; \
-	grep -E '^(TIMING|CTS|ROUTE|DRC|ANTENNA|CELLS|RUNTIME|ECO|VIEWS) ' $(ROUTE_REPORTS)/$(1).log || true; \
+	grep -E '^(TIMING|CTS|ROUTE|DRC|ANTENNA|CELLS|RUNTIME|ECO|VIEWS|PORTS|ELECTRICAL) ' $(ROUTE_REPORTS)/$(1).log || true; \
 	mv $(ROUTE_REPORTS)/$(1).inputs $(ROUTE_REPORTS)/$(1).sha1
 endef
 

@@ -32,9 +32,11 @@ set reserved {}
 for {set index $reserved_phase} {$index < [llength $tracks]} {incr index $reserved_every} {
   lappend reserved [lindex $tracks $index]
 }
+# The tracks span the die when no further wire of minimum width fits at either end.
 set die [$block getDieArea]
 set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-if {[lindex $tracks 0] - $pitch > [$die xMin] || [lindex $tracks end] + $pitch < [$die xMax]} {
+set half_width [expr {[$layer getWidth] / 2}]
+if {[lindex $tracks 0] - $pitch - $half_width >= [$die xMin] || [lindex $tracks end] + $pitch + $half_width <= [$die xMax]} {
   puts "M7 FAIL: the $reserved_layer tracks do not span the die"
   exit 1
 }

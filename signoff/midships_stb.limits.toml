@@ -36,14 +36,6 @@ uncertainty_ns = [0.010, 0.040]
 
 # PORTS, FUNCTIONAL MODE
 [[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.500]          # load, store and region ports
-output_ns = [0.0, 0.560]         # load responses, inversion report, status
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
 name = "lw_*"
 modes = ["func"]
 input_ns = [0.0, 0.500]          # lw_ready
@@ -56,6 +48,14 @@ name = "s_axi_*"
 modes = ["func"]
 input_ns = [0.0, 1.000]          # of the 2.5 ns cfg_clk period
 output_ns = [0.0, 1.000]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.500]          # load, store and region ports
+output_ns = [0.0, 0.560]         # load responses, inversion report, status
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -80,3 +80,15 @@ max = 5
 [[goal]]
 figure = "bench_max_inversion_latency_cycles"   # store address to inversion flag
 max = 4
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                     # 115.236 x 184.140 um at 48% starting utilization
+min = 21200
+max = 21240
+
+[[goal]]
+figure = "die_aspect_ratio"                 # long edges west and east
+value = "die_height_um / die_width_um"
+min = 1.58
+max = 1.62

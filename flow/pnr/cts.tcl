@@ -65,8 +65,12 @@ foreach inst [$block getInsts] {
 puts "CTS [expr {[llength $macro_clock_pins] / 2}] macro clock pins held off the tree"
 
 # CLOCK TREE
+# Leaf clusters are held to 12 sinks within 25 um. The builder's own choice
+# (20 sinks within 50 um) left leaf nets up to 107 um long, and their clock
+# pins reached 94 ps of slew at the typical corner against a limit of 60 ps.
 clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
+  -repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
@@ -105,9 +109,18 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each macro clock pin goes to the nearest free-running leaf net of its clock.
+# Each macro gets a clock buffer of its own beside its clock pins, driven from
+# the net above the nearest free-running leaf of its clock, so it is clocked
+# with that leaf's registers. Hung on the leaf itself, the macro pins loaded it
+# to 94 ps of clock slew at the typical corner.
+set macro_terms {}
 foreach {term port} $macro_clock_pins {
-  lassign [centre [$term getBBox]] x y
+  dict lappend macro_terms [list [$term getInst] $port] $term
+}
+set clock_master [find_master {^BUFx12f_ASAP7_75t_L$}]
+dict for {key terms} $macro_terms {
+  lassign $key macro port
+  lassign [centre [[lindex $terms 0] getBBox]] x y
   set best {}
   foreach net [free_leaf_nets $port] {
     foreach driver [$net getITerms] {
@@ -115,18 +128,44 @@ foreach {term port} $macro_clock_pins {
         lassign [centre [[$driver getInst] getBBox]] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance $net]
+          set best [list $distance [$driver getInst]]
         }
       }
     }
   }
   if {$best eq {}} {
-    error "$port has no free-running leaf net for [[$term getInst] getName]"
+    error "$port has no free-running leaf net for [$macro getName]"
   }
-  $term connect [lindex $best 1]
-  puts [format "CTS %s/%s on %s, %.1f um from its driver" [[$term getInst] getName] [[$term getMTerm] getName] \
-    [[lindex $best 1] getName] [um [lindex $best 0]]]
+  set leaf_buffer [lindex $best 1]
+  set parent {}
+  foreach input [$leaf_buffer getITerms] {
+    if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+      set parent [$input getNet]
+    }
+  }
+  set name macro_clock_[string map {. _ / _ \\ {} [ _ ] _} [plain_name [$macro getName]]]
+  set buffer [odb::dbInst_create $block $clock_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach term $terms {
+    $term connect $net
+  }
+  # beside the pin edge, outside the halo
+  set macro_box [$macro getBBox]
+  set offset [dbu [expr {$macro_halo + 1.0}]]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set bx [expr {[$macro_box xMin] - $offset - [$clock_master getWidth]}]
+  } else {
+    set bx [expr {[$macro_box xMax] + $offset}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS %s driven by %s from %s, beside leaf buffer %s %.1f um away" [$macro getName] $name \
+    [$parent getName] [$leaf_buffer getName] [um [lindex $best 0]]]
 }
+detailed_placement
 
 # LATENCY MATCH
 # cfg_clk reaches a few dozen registers and gets a far shorter tree than
@@ -213,6 +252,8 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 report_design_area
 puts "CELLS cts [llength [$block getInsts]] instances"
+report_cell_kinds cts
+report_port_buffers cts
 puts "RUNTIME cts [expr {[clock seconds] - $start}] s"
 
 # New buffers come without supplies.

@@ -26,7 +26,7 @@ set rail_ohm_um [expr {1.0 / (1.0 / $rail_m1_ohm_um + 1.0 / $rail_m2_ohm_um)}]
 grid_note [format "budget %.1f mV a rail (%.0f%% of %.2f V), split rail %.1f, stack %.1f, mesh %.1f mV" \
   $drop_budget_mv [expr {100 * $ir_drop_share}] $supply_voltage \
   [dict get $drop_split rail] [dict get $drop_split stack] [dict get $drop_split mesh]]
-grid_note [format "logic %.1f mW (assumed, no power figure yet) = %.2f mA, macros %d x %.1f mW = %.2f mA" \
+grid_note [format "logic %.1f mW = %.2f mA, macros %d x %.1f mW = %.2f mA" \
   $logic_power_mw [expr {1e3 * $logic_amps}] $macro_count $macro_power_mw [expr {1e3 * $macro_amps}]]
 grid_note [format "%d rows, %d rails a net, %.3f uA/um of rail, x%.1f for hot spots" \
   $rows $rails [expr {1e6 * $rail_amps_um}] $hot_spot_factor]

@@ -6,6 +6,23 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 source $pnr_dir/grid_plan.tcl
+
+# COMMIT MACROS
+# Rows beside the commit macros end at their halo, so those rails are fed from
+# one side over up to 14 um, and the logic there draws about four times the
+# mean current. The first sign-off run peaked there (13.9 mV). A pair on each
+# side of the commit macros feeds those rails at both ends.
+set commit_box [[find_macro fakeregfile_128x64 u_commit_data] getBBox]
+set side_pairs [list [expr {[um [$commit_box xMin]] - $macro_halo - $side_pair_offset}] \
+  [expr {[um [$commit_box xMax]] + $macro_halo + $side_pair_offset}]]
+foreach centre $side_pairs {
+  foreach other [concat $pair_centres $extra_pair_x] {
+    if {abs($centre - $other) < 2 * $pair_gap} {
+      error [format "the pair at x %.2f beside the commit macros overlaps the pair at x %.2f" $centre $other]
+    }
+  }
+  grid_note [format "pair at x %.2f beside the commit macros" $centre]
+}
 foreach line $grid_lines {
   puts "GRID $line"
 }
@@ -30,6 +47,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$pair_ga
   -pitch $strap_pitch -offset $m9_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$pair_gap - $strap_width}] \
   -pitch $strap_pitch -offset [expr {$extra_pair_x - $pair_gap / 2 - $core_x0}] -number_of_straps 1 -starts_with POWER
+foreach centre $side_pairs {
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$pair_gap - $strap_width}] \
+    -pitch $strap_pitch -offset [expr {$centre - $pair_gap / 2 - $core_x0}] -number_of_straps 1 -starts_with POWER
+}
 
 # A row in R0 has its VDD rail on top.
 set row [lindex [$block getRows] 0]
@@ -128,6 +149,9 @@ foreach x $m7_grid {
   incr index
 }
 set m8_clear [dbu 0.045]
+# A stack that reaches M9 keeps its pad inside the strap. A pad over the
+# strap's end at the core edge left an 11 nm step, under the M9 minimum length.
+set pad_half [dbu 0.020]
 set edge_clear [dbu $stack_edge_clear]
 
 # A stack ends in M8 on its own strap, in M9 clear of M8 straps, or not at all.
@@ -167,7 +191,7 @@ proc build_stacks {net other} {
         continue
       }
       set top [stack_top $y $own_m8 $other_m8]
-      if {$top eq {}} {
+      if {$top eq {} || ($top eq "M8" && ($y - $::pad_half < $sy0 || $y + $::pad_half > $sy1))} {
         continue
       }
       set levels [lrange {M2 M3 M4 M5 M6 M7 M8} [lsearch {M2 M3 M4 M5 M6 M7 M8} $layer] [lsearch {M2 M3 M4 M5 M6 M7 M8} $top]]

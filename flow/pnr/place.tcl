@@ -6,9 +6,25 @@ set block [ord::get_db_block]
 
 source $pnr_dir/scan_stitch.tcl
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block, and the low
+# one reached 86 loads and 1.5 ns of slew. Each load gets its own tie cell.
+foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
+# PORT BUFFERS
+# Each switching port meets one buffer, placed at its pin. The clock ports and
+# the scan enable, which is held by case analysis, are left to the clock tree
+# stage.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # REPAIR AND LEGALIZATION
+# Slew and load are repaired with a margin, since routed wires come out
+# longer than the placement estimate.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
@@ -51,6 +67,9 @@ set paths [lmap path [find_timing_paths -path_delay max -group_path_count 10] {
 foreach path [lrange [lsort -real -index 0 $paths] 0 9] {
   puts [format "TIMING %7.1f ps  %s -> %s" {*}$path]
 }
+
+report_cell_kinds place
+report_port_buffers place
 
 # New buffers come without supplies.
 global_connect

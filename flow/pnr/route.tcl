@@ -92,7 +92,9 @@ if {$step eq "global"} {
   report_stage grt-initial
 
   # REPAIR AT GLOBAL ROUTE
-  repair_design
+  # With a margin on slew and load, since the first routed database kept ten
+  # pins up to 13% over the slew limit after a plain repair here.
+  repair_design -slew_margin $repair_margin -cap_margin $repair_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
@@ -118,6 +120,8 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   report_stage grt
+  report_cell_kinds grt
+  report_port_buffers grt
   report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
   report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
   write_db $build_dir/5_1_grt.odb

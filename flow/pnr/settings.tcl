@@ -46,15 +46,19 @@ set reserved_phase 0                   ;# track index modulo 3 that is reserved
 # POWER GRID
 set supply_voltage 0.70
 set ir_drop_share 0.02
-set logic_power_mw 30.0                ;# no power figure yet
-set macro_power_mw 1.5
+set logic_power_mw 30.0                ;# sign-off measured 16.7 on the workload
+set macro_power_mw 1.5                 ;# sign-off adds each macro's Liberty power, about 5.4 in all
 set hot_spot_factor 2.0
 set drop_split {rail 5.0 stack 2.0 mesh 7.0}   ;# mV
 set feed_spacing 50.0                  ;# chip feed points along each M9 strap
 set strap_pair_gap_min 1.0             ;# M9/M8 spacing at widths of 1 um and more
 set m8_pitch_factor 2
+set side_pair_offset 3.0               ;# pair centre outside each side of the commit macros' halo
 
 # PLACEMENT
 set place_density 0.60
 set gpl_timing_driven 1
 set gpl_routability_driven 0
+set tie_separation 0.5
+set port_buffer BUFx4_ASAP7_75t_R
+set repair_margin 20                   ;# percent of the slew and load limits

@@ -103,3 +103,65 @@ proc um {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
+
+# CELL KINDS
+# Counted by master and by the name prefix that each tool gives its cells.
+proc report_cell_kinds {stage} {
+  set kinds {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [plain_name [$inst getName]]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      set kind physical
+    } elseif {[regexp {^TIE} [$master getName]]} {
+      set kind tie
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf|cfg_clk_delay|macro_clock)} $name]} {
+      set kind clock
+    } elseif {[regexp {^hold\d} $name]} {
+      set kind hold
+    } elseif {[regexp {^(input|output)\d} $name]} {
+      set kind port
+    } elseif {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout)\d} $name]} {
+      set kind design_repair
+    } elseif {[regexp {^(rebuffer|split|clone|gate)\d} $name]} {
+      set kind setup_repair
+    } elseif {[regexp {^scan_lockup} $name]} {
+      set kind scan
+    } else {
+      set kind logic
+    }
+    dict incr kinds $kind
+  }
+  set line "CELLS $stage"
+  foreach kind {logic clock hold setup_repair design_repair port tie scan physical macro} {
+    append line " $kind " [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+  }
+  puts $line
+}
+
+# PORT BUFFERS
+# A switching port must meet a buffer and nothing else.
+proc report_port_buffers {stage} {
+  set bare {}
+  set ports 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getSigType] ne "SIGNAL" || $net eq "NULL" || [$port getName] in {core_clk cfg_clk}} {
+      continue
+    }
+    set masters [lmap term [$net getITerms] {[[$term getInst] getMaster] getName}]
+    if {[lsearch -regexp $masters {^TIE}] >= 0} {
+      continue
+    }
+    incr ports
+    foreach master $masters {
+      if {![regexp {^BUF} $master]} {
+        lappend bare [$port getName]
+        break
+      }
+    }
+  }
+  puts "PORTS $stage [llength $bare] of $ports ports meet logic without a buffer [lrange $bare 0 4]"
+}
