@@ -109,8 +109,19 @@ $$encoder end
 write_db $(abspath $(ROUTE_REPORTS))/m7_selftest.odb
 endef
 
+# A copy whose die reaches two M7 pitches past the last track must fail the span rule.
+define M7_SPAN_TCL
+source flow/pnr/settings.tcl
+read_db $(abspath $(ROUTE_DIR))/6_final.odb
+set block [ord::get_db_block]
+set die [$$block getDieArea]
+set pitch [[[ord::get_db_tech] findLayer $$reserved_layer] getPitch]
+$$block setDieArea [odb::new_Rect [$$die xMin] [$$die yMin] [expr {[$$die xMax] + 2 * $$pitch}] [$$die yMax]]
+write_db $(abspath $(ROUTE_REPORTS))/m7_span.odb
+endef
+
 check-m7-selftest: final
-	$(shell mkdir -p $(ROUTE_REPORTS))$(file >$(ROUTE_REPORTS)/m7_plant.tcl,$(M7_PLANT_TCL))
+	$(shell mkdir -p $(ROUTE_REPORTS))$(file >$(ROUTE_REPORTS)/m7_plant.tcl,$(M7_PLANT_TCL))$(file >$(ROUTE_REPORTS)/m7_span.tcl,$(M7_SPAN_TCL))
 	@set -uo pipefail; failed=0; \
 	$(ROUTE_ENV) openroad -no_splash -exit $(ROUTE_REPORTS)/m7_plant.tcl > $(ROUTE_REPORTS)/m7_plant.log 2>&1 \
 		|| { tail -20 $(ROUTE_REPORTS)/m7_plant.log; echo "check-m7-selftest: bad database not built"; exit 1; }; \
@@ -127,4 +138,12 @@ check-m7-selftest: final
 	if test $$status -ne 0 && grep -q '^M7 FAIL: no input' $(ROUTE_REPORTS)/m7_missing.log; then \
 		echo "check-m7-selftest: missing input refused"; \
 	else echo "check-m7-selftest: missing input not refused"; failed=1; fi; \
-	test $$failed -eq 0 && echo "check-m7-selftest: 2 passed, 0 failed"
+	$(ROUTE_ENV) openroad -no_splash -exit $(ROUTE_REPORTS)/m7_span.tcl > $(ROUTE_REPORTS)/m7_span.log 2>&1 \
+		|| { tail -20 $(ROUTE_REPORTS)/m7_span.log; echo "check-m7-selftest: wide die not built"; exit 1; }; \
+	$(ROUTE_ENV) M7_INPUT=$(abspath $(ROUTE_REPORTS))/m7_span.odb openroad -no_splash -exit \
+		scripts/check_m7_reservation.tcl > $(ROUTE_REPORTS)/m7_span_check.log 2>&1; \
+	status=$$?; grep -E '^(M7|Error)' $(ROUTE_REPORTS)/m7_span_check.log; \
+	if test $$status -ne 0 && grep -q '^M7 FAIL: the M7 tracks do not span the die' $(ROUTE_REPORTS)/m7_span_check.log; then \
+		echo "check-m7-selftest: short tracks caught"; \
+	else echo "check-m7-selftest: short tracks not caught"; failed=1; fi; \
+	test $$failed -eq 0 && echo "check-m7-selftest: 3 passed, 0 failed"
