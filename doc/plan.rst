@@ -317,6 +317,28 @@ A static analysis of this grid on the placed design (typical corner, default act
 1.5 mW) read 1.59% on VDD and 1.69% on VSS, worst at the recovery macros. It is an estimate before
 the clock tree and with default activity; the sign-off drop comes from the workload's activity.
 
+The first full sign-off run (runs/signoff_first.rst) measured 59.9 mW on the workload. Of that,
+about 43 mW is in the macros, since sign-off adds the specification's 1.5 mW to each macro's own
+Liberty power (about 3.9 mW), and about 17 mW is logic. The static drop was 1.99% on VDD and 1.92%
+on VSS. Its map, in 10 um bins, was flat at 2 to 4 mV over most of the core and rose to 10 to
+14 mV between x 70 and 110 um, y 70 and 130 um, around the commit macros. The rows beside the
+commit macros end at their halo, so a rail there is fed from one side only. On the west side the
+nearest VDD strap stands 13.6 um from the rail's end, beyond the 12.6 um that the plan allows a
+rail fed from one side, and the worst point (13.9 mV at a clock buffer at x 86.0 um) lies at that
+end. From i r L^2 / 2 = 13.9 mV over L = 14.7 um, the current there is about four times the mean
+rail density, twice the plan's hot-spot factor.
+
+We therefore add one M9 pair on each side of the commit macros, its centre 3 um outside the halo
+(x 83.89 and 100.41 um). Rails beside the macros are then fed at both ends over about 10.7 um and
+from one side over at most 4 um. At four times the mean density this gives about 1.8 mV along a
+rail and 1.0 mV at its end, in place of 13.9 mV. The strap width and the regular pitch stay as
+derived above: sign-off feeds each M9 strap over its whole length, so the macros' higher power
+does not load the straps' length, and a wider strap would move the first pair and the commit
+macros, which the frozen floorplan fixes. The recovery macros' pins peaked at 11.8 mV on VSS,
+inside the budget, and stay as they are. Each stack that reaches M9 also keeps its pad inside the
+strap, since a pad over the strap's end at the north core edge left eight M9 minimum-length
+markers.
+
 Clocking
 --------
 

@@ -44,12 +44,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Offsets place the first strap's centre, from the core origin.
 set m9_offset [expr {[lindex $pair_centres 0] - $pair_gap / 2 - $core_x0}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$pair_gap - $strap_width}] \
-  -pitch $strap_pitch -offset $m9_offset -starts_with POWER
+  -pitch $strap_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$pair_gap - $strap_width}] \
-  -pitch $strap_pitch -offset [expr {$extra_pair_x - $pair_gap / 2 - $core_x0}] -number_of_straps 1 -starts_with POWER
+  -pitch $strap_pitch -offset [expr {$extra_pair_x - $pair_gap / 2 - $core_x0}] -number_of_straps 1 -starts_with POWER \
+  -extend_to_boundary
 foreach centre $side_pairs {
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$pair_gap - $strap_width}] \
-    -pitch $strap_pitch -offset [expr {$centre - $pair_gap / 2 - $core_x0}] -number_of_straps 1 -starts_with POWER
+    -pitch $strap_pitch -offset [expr {$centre - $pair_gap / 2 - $core_x0}] -number_of_straps 1 -starts_with POWER \
+    -extend_to_boundary
 }
 
 # A row in R0 has its VDD rail on top.
@@ -149,8 +151,9 @@ foreach x $m7_grid {
   incr index
 }
 set m8_clear [dbu 0.045]
-# A stack that reaches M9 keeps its pad inside the strap. A pad over the
-# strap's end at the core edge left an 11 nm step, under the M9 minimum length.
+# A stack that reaches M9 keeps its pad inside the strap. The M9 straps run to
+# the die edge, since pads at the outermost rails stood 11 nm past a strap
+# that ended at the core edge, under the M9 minimum length.
 set pad_half [dbu 0.020]
 set edge_clear [dbu $stack_edge_clear]
 
