@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the
 plan. Each fault below was shown with a failing case, and the plan was fixed before the RTL was
 written. The protocol models (doc/models.rst) also fail when the fixes of R1 to R6, R11, N1, N3,
-V1, T1 and T2 are taken out; their counterexamples are written as bench scenarios there and have not
-yet become bench runs, so the table names the bench runs that cover each fault today. The last column names the test or run that covers the fix. Faults found later, while the
+V1, T1 and T2 are taken out; each of their counterexamples is a phase of the bench run
+``test=review``. The last column names the test or run that covers the fix. Faults found later, while the
 specification was written (N), by a second review of the changed architecture (V) and by the first
 runs of the testbench (T), follow in the second table, and cases from a later review of the plan (S)
 in the third.
@@ -27,41 +27,41 @@ in the third.
      - high
      - Age is measured backwards from the record's load position: a hit when ``pos - s`` is smaller
        than ``pos - v``. The record keeps ``pos - v``.
-     - bench run ``test=inversion``
+     - bench runs ``test=inversion`` and ``test=review`` (scenario R1)
    * - R2
      - 128 stores to one line, all retired. Commit merges them all, no store to another line can
        arrive, the line never goes out and the core waits for ever. A lone store is never written
        either.
      - high
      - The open line goes out when the next store cannot merge in the following cycle.
-     - bench run ``test=commit``
+     - bench runs ``test=commit`` and ``test=review`` (scenario R2)
    * - R3
      - 64 loads of one port in a region, load 10 replays and its reissue takes a second record, so
        the 64th load finds none and the region can never retire.
      - high
      - A replay releases its record when the response is decided; records come from a free vector.
-     - bench run ``test=retire``
+     - bench runs ``test=retire`` and ``test=review`` (scenario R3)
    * - R4
      - Store 20 and load L (position 21) in one region on one page offset, with a different page tag
        or partial cover. L replays for ever, because store 20 commits only after the region retires.
      - high
      - Replays against a store of the load's own region get their own cause bit, and the core rolls
        the region back.
-     - bench run ``test=forward``
+     - bench runs ``test=forward`` and ``test=review`` (scenario R4)
    * - R5
      - Line A accepted in cycle 200 frees slot 5; a load captured in cycle 200 finds no slot and
        reads the cache before the cache holds store 5.
      - high
      - Slots stay visible for LINE_HOLD cycles after acceptance, and the interface states the rule
        between ``lw_*`` and the load ports.
-     - bench run ``test=commit``
+     - bench runs ``test=commit`` and ``test=review`` (scenario R5)
    * - R6
      - Load L (region 1) reads slot 3; store 8 (region 1) is accepted in cycle 50 and retire in cycle
        51 frees L's record, so the hit in cycle 51 reads a reused record or is lost.
      - high
      - Retire waits until no store of the region is in the store check and no load of the region is
        in a load pipeline; rollback has its own handshake.
-     - bench run ``test=retire``
+     - bench runs ``test=retire`` and ``test=review`` (scenario R6)
    * - R7
      - With the macro's own address latch counted as a further stage, the response is valid in cycle
        5 and the inversion flag in cycle 5 (limit 4).
@@ -91,7 +91,7 @@ in the third.
        displaces a write and the second leaves the next write nowhere to go.
      - medium
      - While a port's write buffer holds data its ready is low. See N1 for the buffer depth.
-     - bench run ``test=inversion``
+     - bench runs ``test=inversion`` and ``test=review`` (scenario R11)
 
 .. list-table:: Faults found while writing the specification
    :header-rows: 1
@@ -108,7 +108,7 @@ in the third.
        single-entry buffer and a new write.
      - medium
      - The write buffer has two entries.
-     - bench run ``test=inversion``
+     - bench runs ``test=inversion`` and ``test=review`` (scenario R11)
    * - N2
      - A store half carries no region, so the own-region replay cause, the rollback of the store
        check's stages and the retire check cannot tell a store's region.
@@ -122,7 +122,7 @@ in the third.
      - high
      - Retire also waits until no load of the region was accepted in the last three cycles, and the
        core sends no load or half of a region after offering its retire.
-     - bench run ``test=retire``
+     - bench runs ``test=retire`` and ``test=review`` (scenario N3)
    * - N4
      - Retire ready computed combinationally from ``rg_retire_end`` is an input-to-output path of
        about 190 ps after the port budgets.
@@ -144,7 +144,7 @@ in the third.
      - high
      - Region control marks every region named by a report, and a marked region never retires; the
        mark is cleared by the region's rollback.
-     - bench run ``test=retire``
+     - bench runs ``test=retire`` and ``test=review`` (scenario V1)
    * - V2
      - Retire of region 0 accepted in cycle 45 and the core holds valid with region 1's end in cycle
        46; ready registered from region 0's request lets region 1 retire one cycle after its last
@@ -167,7 +167,7 @@ in the third.
      - high
      - The load pipeline clears the bit when the match lies further back from the load position than
        the retire limit.
-     - bench runs ``test=core_reset`` and ``test=random``
+     - bench runs ``test=review`` (scenario T1), ``test=core_reset`` and ``test=random``
    * - T2
      - Four regions open; the loads of the three younger ones hold all but two records of a port, and
        a replayed load of the oldest region waits for a record that only the oldest region's retire
@@ -175,7 +175,8 @@ in the third.
      - high
      - First a rule for the core to keep eight records free for the oldest region. Replaced by the
        fix of S3, which keeps a replayed load's record for its region.
-     - bench runs ``test=workload``, ``test=random`` and ``test=review``
+     - bench runs ``test=workload``, ``test=random`` and ``test=review`` (scenario T2 and the
+       record pressure phase)
    * - T3
      - Ready drops below three free records and allocation takes the lowest free record, so record 63
        of each port is never allocated (a surviving mutant showed it). A port holds 63 live loads,
@@ -183,6 +184,17 @@ in the third.
      - medium
      - Ready no longer depends on records (fix of S3), so all 64 can be allocated.
      - bench run ``test=review`` (64 loads of one region on each port)
+   * - T4
+     - A store address accepted in cycle t hits a load that read the cache, and ``core_rst_n`` falls
+       after cycle t+1. The core logic enters reset on the edge that ends cycle t+3, the same edge
+       that loads the report register, so the report is valid in cycle t+4 while the logic is in
+       reset. A core that is not reset with the block takes a report for a region that no longer
+       exists.
+     - low
+     - The report valid is gated by the core reset, as the response and line-write valids already
+       were. This is the one RTL change after the freeze, made for this failing test; on the RTL
+       before it the run fails.
+     - bench run ``test=core_reset`` (core reset one cycle after a report hit)
 
 Cases from a later review of the plan were worked through the design as it then stood, at SLOTS = 96.
 

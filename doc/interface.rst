@@ -341,6 +341,11 @@ stores that are not yet sent and would take the slots of held ones, so no versio
 trusted. Such a load is replayed for position too far. A core that keeps ``pos - st_free_seq`` within
 96 in the cycle of the request never sees this cause, because ``st_free_seq`` never runs ahead of F.
 
+Positions are compared modulo 192, so a load exactly 192 past F looks as if no store were older
+than it, reads the cache and misses every older held store, with no report to follow. The core must
+keep ``pos - st_free_seq`` below 192. The protocol models break this rule in their run
+``messages-position-wraps`` and fail.
+
 Replay causes
 ~~~~~~~~~~~~~
 
@@ -536,8 +541,11 @@ Resets
 ------
 
 Both resets assert asynchronously at the pins and pass a two-stage synchronizer in their own domain.
-The logic behind a reset leaves it on the second rising edge of its clock after the pin rises, and
-its ports may transfer from the next cycle on.
+The logic behind a reset enters it on the second rising edge of its clock after the pin falls and
+leaves it on the second rising edge after the pin rises. In every cycle in between, no port behind
+that logic transfers, whatever the other side offers: its readies and its output valids are low.
+Its ports may transfer from the cycle after it leaves reset. A request that a port takes in the
+cycle in which the pin falls, or in the next, is lost with the rest of the state.
 
 - **Core reset alone** clears slots, records, regions, pipelines and counters and sets st_free_seq
   to 0. It holds ``ldp_ready``, ``st_addr_ready``, ``st_data_ready`` and the ``rg_*`` readies low and
@@ -545,6 +553,36 @@ its ports may transfer from the next cycle on.
   AXI slave stays up and reads STATUS and the counters as their reset values.
 - **Configuration reset alone** returns CTRL to its reset value and holds the AXI readies low.
   ``bvalid`` and ``rvalid`` drop. Core traffic continues under the reset configuration.
+
+The testbench checks both rules in every cycle of every reset, from the pins alone. The runs below
+give each reset the cases that matter.
+
+.. list-table:: Reset cases in the testbench
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - core reset alone in mid-traffic, with register traffic going on and a line write waiting
+     - ``test=core_reset``
+   * - core reset with a report and a load response due two cycles before it takes effect, one
+       cycle before, in its first cycle and in its second, and a line write waiting
+     - ``test=core_reset``
+   * - every core valid and ``lw_ready`` high in every cycle of core reset
+     - ``test=core_reset``, and the core reset before each case of ``test=review``
+   * - STATUS, LOADS and CTRL read during core reset
+     - ``test=core_reset``
+   * - open, both store halves and a load on each port in the first cycle after core reset
+     - ``test=core_reset``, and an open in that cycle in each case of ``test=review``
+   * - configuration reset alone under core traffic, with a read response, a write response or a
+       lone write address pending
+     - ``test=cfg_reset``
+   * - every AXI valid, ``bready`` and ``rready`` high in every cycle of configuration reset
+     - ``test=cfg_reset``
+   * - a read, and in another reset a write, in the first cycle after configuration reset
+     - ``test=cfg_reset``
+
+A report due in the first cycle of core reset was valid in that cycle until the report valid was
+gated by the reset like the others (Design review, fault T4).
 
 Where requests meet
 -------------------

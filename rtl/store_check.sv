@@ -163,13 +163,18 @@ module store_check (
     report_bundle <= pick_bundle;
   end
 
+  logic        report_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      inv_valid <= 1'b0;
+      report_valid <= 1'b0;
     end else begin
-      inv_valid <= report_hit && !kill_regions[report_store_region] && !kill_regions[report_load_region];
+      report_valid <= report_hit && !kill_regions[report_store_region] && !kill_regions[report_load_region];
     end
   end
+
+  // low from the first cycle of reset, like the response and line-write valids
+  assign inv_valid = report_valid && !rst;
 
   always_ff @(posedge clk) begin
     inv_store_bundle <= report_bundle;

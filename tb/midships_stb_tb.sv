@@ -186,6 +186,19 @@ module midships_stb_tb;
   logic [1:0]   r_resp_last = '0;
   logic [1:0]   b_resp_last = '0;
 
+  // reset guard: pin levels at the last two edges of each clock
+  bit [1:0]     core_pin_seen = '1;
+  bit [1:0]     cfg_pin_seen = '1;
+  bit           core_held;              // core logic in reset in the cycle that ends at this edge
+  bit           cfg_held;
+  bit           core_probe;             // every core valid and lw_ready high while the core logic is in reset
+  int           core_held_edges;
+  int           core_probed_edges;
+  int           cfg_held_edges;
+  int           cfg_probed_edges;
+  int           axi_moves_in_core_reset;
+  int           core_moves_in_cfg_reset;
+
   // figures
   load_entry    answer_queue[2][$];
   int           store_cycle_of[int];
@@ -392,6 +405,7 @@ module midships_stb_tb;
     resp_last[1] = sample.resp[1];
     inv_seen = inv_valid;
     inv_last = sample.inv;
+    guard_core();
 
     if (!model.core_in_reset(k)) begin
       check_wanted(k);
@@ -426,9 +440,48 @@ module midships_stb_tb;
       r_data_last = s_axi_rdata;
       r_resp_last = s_axi_rresp;
       b_resp_last = s_axi_bresp;
+      guard_cfg();
     end
     edge_index = k + 1;
   end
+
+  // RESET GUARD
+  // The synchronizer puts the logic in reset on the second rising edge of its clock after the pin falls
+  // and takes it out on the second after the pin rises, so the cycle ending at an edge is in reset when
+  // the pin was low at the edge two before. No port may transfer and no output valid may be high then.
+  function automatic void guard_core();
+    core_held = !core_pin_seen[1];
+    core_pin_seen = {core_pin_seen[0], core_rst_n};
+    if (!core_held) begin
+      if (cfg_held && (fire_ld[0] || fire_ld[1] || fire_sa || fire_sd || fire_open || fire_retire || fire_rollback || fire_lw))
+        core_moves_in_cfg_reset++;
+      return;
+    end
+    core_held_edges++;
+    if (ld0_valid && ld1_valid && st_addr_valid && st_data_valid && rg_open_valid && rg_retire_valid && rg_rollback_valid && lw_ready)
+      core_probed_edges++;
+    if (fire_ld[0] || fire_ld[1] || fire_sa || fire_sd || fire_open || fire_retire || fire_rollback || fire_lw)
+      bench_fail($sformatf("transfer in core reset (ld %0d%0d st %0d%0d open %0d retire %0d rollback %0d lw %0d)", fire_ld[0],
+                           fire_ld[1], fire_sa, fire_sd, fire_open, fire_retire, fire_rollback, fire_lw));
+    if (ld0_resp_valid || ld1_resp_valid || lw_valid || inv_valid)
+      bench_fail($sformatf("output valid in core reset (resp %0d%0d inv %0d lw %0d)", ld0_resp_valid, ld1_resp_valid, inv_valid,
+                           lw_valid));
+  endfunction
+
+  function automatic void guard_cfg();
+    cfg_held = !cfg_pin_seen[1];
+    cfg_pin_seen = {cfg_pin_seen[0], cfg_rst_n};
+    if (!cfg_held) begin
+      if (core_held && (fire_aw || fire_w || fire_b || fire_ar || fire_r)) axi_moves_in_core_reset++;
+      return;
+    end
+    cfg_held_edges++;
+    if (s_axi_awvalid && s_axi_wvalid && s_axi_arvalid && s_axi_bready && s_axi_rready) cfg_probed_edges++;
+    if (fire_aw || fire_w || fire_ar)
+      bench_fail($sformatf("AXI transfer in configuration reset (aw %0d w %0d ar %0d)", fire_aw, fire_w, fire_ar));
+    if (s_axi_bvalid || s_axi_rvalid)
+      bench_fail($sformatf("AXI response valid in configuration reset (b %0d r %0d)", s_axi_bvalid, s_axi_rvalid));
+  endfunction
 
   function automatic void measure(int k);
     for (int p = 0; p < 2; p++) begin
@@ -526,6 +579,7 @@ module midships_stb_tb;
     rg_rollback_valid = offer_rollback;
     rg_rollback_region = offer_rollback ? offer_rollback_region : 2'(rnd());
     lw_ready = lw_ready_drive && core_rst_n;
+    if (core_probe) {ld0_valid, ld1_valid, st_addr_valid, st_data_valid, rg_open_valid, rg_retire_valid, rg_rollback_valid, lw_ready} = '1;
   endfunction
 
   function automatic void clear_offers();
@@ -633,11 +687,16 @@ module midships_stb_tb;
     dir_next_id = 0;
     answer_queue[0].delete();
     answer_queue[1].delete();
-    ticks(cycles);
+
+    // every core port offered a transfer while the logic is in reset
+    ticks(2);
+    core_probe = 1;
+    ticks(cycles > 2 ? cycles - 2 : 0);
     core_rst_n = 1;
     model.core_pin(1, edge_index);
     lw_ready_drive = 1;
     ticks(2);
+    core_probe = 0;
   endtask
 
   function automatic int next_cfg_edge();
@@ -2366,7 +2425,7 @@ module midships_stb_tb;
 
   task automatic case_begin();
     fresh_start();
-    case_errors = model.errors + bench_errors;
+    case_mark();
     case_start = scene_base;
     model.error_limit = model.errors + 12;
     bench_print_until = bench_errors + 12;
@@ -2377,13 +2436,20 @@ module midships_stb_tb;
     return no;
   endfunction
 
+  function automatic void case_mark();
+    case_errors = model.errors + bench_errors;
+  endfunction
+
+  function automatic void case_result(string name, string checked);
+    int errors = model.errors + bench_errors - case_errors;
+    if (errors > 0) $display("%s: %s: FAIL, %0d errors", name, checked, errors);
+    else $display("%s: %s: pass", name, checked);
+  endfunction
+
   task automatic case_end(string name, string checked);
-    int errors;
     lw_ready_drive = 1;
     ticks(8);
-    errors = model.errors + bench_errors - case_errors;
-    if (errors == 0) $display("%s: %s: pass", name, checked);
-    else $display("%s: %s: FAIL, %0d errors", name, checked, errors);
+    case_result(name, checked);
   endtask
 
   // An offer that is still pending once its cycle has passed is a failure. It is dropped so that the
@@ -2407,15 +2473,13 @@ module midships_stb_tb;
     end
   endtask
 
-  // Where the design takes a retire later than the earliest cycle, the later steps move with it.
-  task automatic scene_retire_done(int limit = 40);
-    int late = 0;
-    while (offer_retire && late < limit) begin
-      tick();
-      late++;
-    end
+  // Wait for the retire that the scenario table accepts in cycle due. Where the design takes it later,
+  // the later steps move with it.
+  task automatic scene_retire_done(int due, int limit = 40);
+    int start = edge_index;
+    while (offer_retire && edge_index - start < limit) tick();
     if (offer_retire) bench_fail($sformatf("retire with end %0d not accepted within %0d cycles", offer_retire_end, limit));
-    scene_base += late;
+    else if (took_retire > scene_base + due) scene_base = took_retire - due;
   endtask
 
   function automatic void scene_open(logic [7:0] first, output logic [1:0] id);
@@ -2831,19 +2895,57 @@ module midships_stb_tb;
   endtask
 
   // SCENARIOS OF THE PROTOCOL MODELS
-  // W and W2 share a page offset and differ in the page tag.
+  // W and W2 share a page offset and differ in the page tag. Every scenario opens region 0 at seq 0 in
+  // cycle 1, the first cycle after a core reset.
 
   logic [47:3]  scene_w = word(36'hb_0000_1000, 20, 1);
   logic [47:3]  scene_w2 = word(36'hb_0000_1001, 20, 1);
+
+  task automatic scene_begin(output logic [1:0] r0);
+    case_begin();
+    scene_at(1);
+    scene_open(0, r0);
+  endtask
+
+  // Cycles 2 to 8 of N3 and R5: region 1 opens, its store 1 and then store 0 of region 0 arrive on W,
+  // and region 0 is offered for retire.
+  task automatic scene_crossed_stores(input logic [1:0] r0, output logic [1:0] r1, input logic [63:0] data0);
+    scene_at(2);
+    scene_open(1, r1);
+    scene_at(3);
+    offer_address(1, scene_w, 8'hff, r1, next_store_bundle());
+    scene_at(4);
+    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
+    scene_at(7);
+    offer_data(0, data0);
+    scene_at(8);
+    scene_retire(1);
+  endtask
+
+  // A retire named by a report stays pending up to cycle n and is dropped after the rollback.
+  task automatic scene_retire_held(int n, logic [1:0] region);
+    scene_at(n);
+    if (!offer_retire) bench_fail($sformatf("region %0d retired in cycle %0d after a report named it", region, took_retire - scene_base));
+    rollback_region(region);
+    offer_retire = 0;
+  endtask
+
+  // Cycle in which the line write holding a slot is accepted, taken from the reference model.
+  task automatic line_accepted(int index, output int a);
+    a = -1;
+    for (int i = 0; i < 40 && a < 0; i++) begin
+      tick();
+      if (model.slot[index] != null) if (model.slot[index].line_cycle != NEVER) a = model.slot[index].line_cycle;
+    end
+    if (a < 0) bench_fail($sformatf("the line of seq %0d was not accepted", index));
+  endtask
 
   task automatic scene_v1();
     logic [1:0]  r0;
     logic [1:0]  r1;
     logic [27:0] lb;
     logic [27:0] sb = next_store_bundle();
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
+    scene_begin(r0);
     scene_at(2);
     offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
     scene_at(3);
@@ -2859,10 +2961,7 @@ module midships_stb_tb;
     scene_open(2, r1);
     scene_at(8);
     scene_retire(2);
-    scene_at(20);
-    if (!offer_retire) bench_fail($sformatf("region 0 retired in cycle %0d after the report of cycle 8", took_retire - scene_base));
-    rollback_region(r0);
-    offer_retire = 0;
+    scene_retire_held(20, r0);
     case_end("scenario V1", "report in cycle 8 against the region offered for retire, retire held to cycle 20 and dropped after the rollback");
   endtask
 
@@ -2872,9 +2971,8 @@ module midships_stb_tb;
     logic [1:0]  r2;
     logic [27:0] lb;
     logic [27:0] sb = next_store_bundle();
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
+    int          retired;
+    scene_begin(r0);
     scene_at(2);
     offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
     scene_open(1, r1);
@@ -2892,13 +2990,12 @@ module midships_stb_tb;
     scene_open(2, r2);
     expect_inv(scene_base + 10, sb, lb, r1, 0);
     scene_at(8);
-    scene_retire_done();
+    scene_retire_done(7);
+    retired = took_retire - case_start;
     scene_retire(2);
-    scene_at(24);
-    if (!offer_retire) bench_fail($sformatf("region 1 retired in cycle %0d after its report", took_retire - scene_base));
-    rollback_region(r1);
-    offer_retire = 0;
-    case_end("scenario R6", "region 0 retired, region 1's late store address reported and its retire held until the rollback");
+    scene_retire_held(24, r1);
+    case_end("scenario R6", $sformatf("region 0 retired in cycle %0d, region 1's late store address reported in cycle 10 and its retire held until the rollback",
+                                      retired));
   endtask
 
   task automatic scene_n3();
@@ -2906,21 +3003,12 @@ module midships_stb_tb;
     logic [1:0] r1;
     logic [1:0] r2;
     int         load_at;
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
-    scene_at(2);
-    scene_open(1, r1);
-    scene_at(3);
-    offer_address(1, scene_w, 8'hff, r1, next_store_bundle());
-    scene_at(4);
-    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
-    scene_at(7);
-    offer_data(0, store_data(9420));
-    scene_at(8);
-    scene_retire(1);
+    int         retired;
+    scene_begin(r0);
+    scene_crossed_stores(r0, r1, store_data(9420));
     scene_at(10);
-    scene_retire_done();
+    scene_retire_done(9);
+    retired = took_retire - case_start;
     offer_load(0, scene_w, 8'hff, 2, r1, next_load_bundle());
     offer_data(1, store_data(9421));
     scene_open(2, r2);
@@ -2928,9 +3016,10 @@ module midships_stb_tb;
     expect_resp(0, load_at + 4, OUTCOME_FORWARD, 0, store_data(9421));
     scene_at(12);
     scene_retire(2);
-    scene_retire_done();
-    if (took_retire < load_at + 3) bench_fail($sformatf("region 1 retired %0d cycles after its load", took_retire - load_at));
-    case_end("scenario N3", $sformatf("retire offered with the region's load in the pipeline, accepted %0d cycles after the load", took_retire - load_at));
+    scene_retire_done(14);
+    if (took_retire < load_at + 4) bench_fail($sformatf("region 1 retired %0d cycles after its load, before cycle 14", took_retire - load_at));
+    case_end("scenario N3", $sformatf("region 0 retired in cycle %0d, retire of region 1 offered in cycle 12 with the region's load of cycle 10 in the pipeline and accepted %0d cycles after the load",
+                                      retired, took_retire - load_at));
   endtask
 
   task automatic scene_r11();
@@ -2942,9 +3031,7 @@ module midships_stb_tb;
     logic [27:0] lb3;
     logic [27:0] sb;
     bit          held_off;
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
+    scene_begin(r0);
     scene_at(3);
     offer_load(0, scene_w, 8'hff, 4, r0, next_load_bundle());
     lb1 = offer_ld_req[0].bundle;
@@ -2989,51 +3076,37 @@ module midships_stb_tb;
     logic [1:0] r0;
     logic [1:0] r1;
     logic [1:0] r2;
+    int         retired[2];
     int         a;
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
-    scene_at(2);
-    scene_open(1, r1);
-    scene_at(3);
-    offer_address(1, scene_w, 8'hff, r1, next_store_bundle());
-    scene_at(4);
-    offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
-    scene_at(7);
-    offer_data(0, store_data(9440));
-    scene_at(8);
-    scene_retire(1);
+    scene_begin(r0);
+    scene_crossed_stores(r0, r1, store_data(9440));
     lw_ready_drive = 0;
     scene_at(10);
     offer_data(1, store_data(9441));
     scene_at(11);
-    scene_retire_done();
+    scene_retire_done(9);
+    retired[0] = took_retire - case_start;
     scene_retire(2);
     scene_at(12);
-    scene_retire_done();
     lw_ready_drive = 1;
     scene_open(2, r2);
-    a = -1;
-    for (int i = 0; i < 40 && a < 0; i++) begin
-      tick();
-      if (model.slot[1] != null) if (model.slot[1].line_cycle != NEVER) a = model.slot[1].line_cycle;
-    end
-    if (a < 0) bench_fail("the line of seq 1 was not accepted");
-    else begin
+    scene_retire_done(12);
+    retired[1] = took_retire - case_start;
+    line_accepted(1, a);
+    if (a >= 0) begin
       while (edge_index < a + 3) tick();
       load_expect(0, scene_w, 8'hff, 2, r2, OUTCOME_FORWARD, 0, store_data(9441));
       if (took_ld[0] != a + 3) bench_fail("the load for cycle a + 3 came late");
       load_expect(0, scene_w, 8'hff, 2, r2, OUTCOME_CACHE, 0);
       if (took_ld[0] != a + 4) bench_fail("the load for cycle a + 4 came late");
     end
-    case_end("scenario R5", $sformatf("line of seq 1 accepted in cycle %0d, load in a+3 forwarded, in a+4 cache", a - case_start));
+    case_end("scenario R5", $sformatf("regions 0 and 1 retired in cycles %0d and %0d, line of seq 1 accepted in cycle %0d, load in a+3 forwarded, in a+4 cache",
+                                      retired[0], retired[1], a - case_start));
   endtask
 
   task automatic scene_data_late();
     logic [1:0] r0;
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
+    scene_begin(r0);
     scene_at(2);
     offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
     scene_at(3);
@@ -3047,9 +3120,7 @@ module midships_stb_tb;
 
   task automatic scene_t1();
     logic [1:0] ids[5];
-    case_begin();
-    scene_at(1);
-    scene_open(0, ids[0]);
+    scene_begin(ids[0]);
     scene_at(2);
     offer_address(0, scene_w, 8'hff, ids[0], next_store_bundle());
     scene_at(3);
@@ -3063,7 +3134,7 @@ module midships_stb_tb;
     scene_retire(2);
     scene_at(8);
     lw_ready_drive = 0;
-    scene_retire_done();
+    scene_retire_done(8);
     for (int i = 2; i < 5; i++) begin
       scene_at(7 + i);
       scene_open(2, ids[i]);
@@ -3073,7 +3144,8 @@ module midships_stb_tb;
     offer_load(0, scene_w, 8'hff, 2, ids[4], next_load_bundle());
     expect_resp(0, scene_base + 16, OUTCOME_REPLAY, {1'b0, CAUSE_PARTIAL});
     scene_at(17);
-    case_end("scenario T1", "retired store of region 0 held with lw_ready low, load of the fifth region (id 0 again) replayed with cause 1");
+    case_end("scenario T1", $sformatf("region 0 retired in cycle %0d, its stores held with lw_ready low, load of the fifth region (id 0 again) in cycle %0d replayed with cause 1",
+                                      took_retire - case_start, scene_base + 12 - case_start));
   endtask
 
   task automatic scene_r1();
@@ -3082,9 +3154,7 @@ module midships_stb_tb;
     logic [27:0] lb;
     logic [27:0] sb = next_store_bundle();
     int          a;
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
+    scene_begin(r0);
     scene_at(2);
     offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
     scene_at(3);
@@ -3098,13 +3168,8 @@ module midships_stb_tb;
     expect_resp(0, scene_base + 9, OUTCOME_FORWARD, 0, byte_select(store_data(9470), 8'h01));
     scene_at(6);
     scene_retire(1);
-    a = -1;
-    for (int i = 0; i < 40 && a < 0; i++) begin
-      tick();
-      if (model.slot[0] != null) if (model.slot[0].line_cycle != NEVER) a = model.slot[0].line_cycle;
-    end
-    if (a < 0) bench_fail("the line of seq 0 was not accepted");
-    else begin
+    line_accepted(0, a);
+    if (a >= 0) begin
       while (edge_index < a + 5) tick();
       offer_address(1, scene_w, 8'hff, r1, sb);
       tick();
@@ -3120,16 +3185,14 @@ module midships_stb_tb;
   task automatic scene_r2();
     logic [1:0] r0;
     int         valid_at = -1;
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
+    scene_begin(r0);
     scene_at(2);
     offer_address(0, scene_w, 8'h02, r0, next_store_bundle());
     scene_at(3);
     offer_data(0, store_data(9480));
     scene_at(4);
     scene_retire(1);
-    scene_retire_done();
+    scene_retire_done(5);
     for (int i = 0; i < 20 && valid_at < 0; i++) begin
       tick();
       if (lw_valid) valid_at = edge_index - 1;
@@ -3142,9 +3205,7 @@ module midships_stb_tb;
   task automatic scene_r3();
     logic [1:0] r0;
     int         late = 0;
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
+    scene_begin(r0);
     scene_at(2);
     offer_address(0, scene_w, 8'hff, r0, next_store_bundle());
     scene_at(3);
@@ -3167,9 +3228,8 @@ module midships_stb_tb;
   task automatic scene_r4();
     logic [1:0] r0;
     logic [1:0] r1;
-    case_begin();
-    scene_at(1);
-    scene_open(0, r0);
+    int         freed;
+    scene_begin(r0);
     scene_at(2);
     scene_open(1, r1);
     scene_at(3);
@@ -3185,14 +3245,21 @@ module midships_stb_tb;
     expect_resp(0, scene_base + 11, OUTCOME_REPLAY, {1'b1, CAUSE_TAG});
     scene_at(12);
     scene_retire(1);
-    scene_retire_done();
+    scene_retire_done(13);
     for (int i = 0; i < 3; i++) begin
       load_expect(0, scene_w, 8'hff, 2, r1, OUTCOME_REPLAY, {1'b1, CAUSE_TAG});
       ticks(8);
     end
+
+    // once seq 0 is freed the load still meets seq 1 first
+    wait_free(1, 100);
+    freed = edge_index - case_start;
+    load_expect(0, scene_w, 8'hff, 2, r1, OUTCOME_REPLAY, {1'b1, CAUSE_TAG});
+    ticks(4);
     rollback_region(r1);
     ticks(2);
-    case_end("scenario R4", "own-region page tag replay (cause 6) before and after the older region commits, until the rollback");
+    case_end("scenario R4", $sformatf("own-region page tag replay (cause 6) before and after the older region commits (seq 0 freed by cycle %0d), until the rollback",
+                                      freed));
   endtask
 
   task automatic scene_t2();
@@ -3200,9 +3267,7 @@ module midships_stb_tb;
     logic [27:0] bundle;
     bit          taken;
     int          younger = 0;
-    case_begin();
-    scene_at(1);
-    scene_open(0, ids[0]);
+    scene_begin(ids[0]);
     scene_at(2);
     offer_address(0, scene_w, 8'hff, ids[0], next_store_bundle());
     scene_at(3);
@@ -3303,26 +3368,114 @@ module midships_stb_tb;
     k_hold_pct = 20;
   endtask
 
+  // Every core port in the first cycle after core reset: an open, both halves of store 0 and a load on
+  // each port, one of which forwards from the store of its own cycle.
   task automatic first_cycle_access();
-    logic [1:0] r;
+    logic [47:3] w = word(36'h7_0000_0001, 1, 1);
+    logic [63:0] d = store_data(6000);
+    int          k;
     if (!(ld0_ready && ld1_ready && st_addr_ready && st_data_ready && rg_open_ready && rg_rollback_ready))
       bench_fail($sformatf("first cycle after core reset: readies ld %0d%0d st %0d%0d open %0d rollback %0d", ld0_ready, ld1_ready,
                            st_addr_ready, st_data_ready, rg_open_ready, rg_rollback_ready));
     offer_open = 1;
     offer_open_seq = 0;
-    offer_load(0, word(36'h7_0000_0001, 1, 1), 8'hff, 0, 0, next_load_bundle());
-    offer_load(1, word(36'h7_0000_0001, 1, 2), 8'h0f, 0, 0, next_load_bundle());
+    offer_address(0, w, 8'hff, 0, next_store_bundle());
+    offer_data(0, d);
+    offer_load(0, word(36'h7_0000_0001, 1, 2), 8'hff, 1, 0, next_load_bundle());
+    offer_load(1, w, 8'h0f, 1, 0, next_load_bundle());
     tick();
-    if (took_open != edge_index - 1 || took_ld[0] != edge_index - 1 || took_ld[1] != edge_index - 1)
+    k = edge_index - 1;
+    if (took_open != k || took_sa != k || took_sd != k || took_ld[0] != k || took_ld[1] != k)
       bench_fail("an access in the first cycle after core reset was not accepted");
-    expect_resp(0, took_ld[0] + 4, OUTCOME_CACHE, 0);
-    expect_resp(1, took_ld[1] + 4, OUTCOME_CACHE, 0);
-    store(0, word(36'h7_0000_0001, 1, 1), 8'hff, 0, store_data(6000), next_store_bundle());
-    if (took_sa != edge_index - 1 || took_sd != edge_index - 1) bench_fail("store halves after core reset were not accepted");
-    load_expect(0, word(36'h7_0000_0001, 1, 1), 8'hff, 1, 0, OUTCOME_FORWARD, 0, store_data(6000));
+    expect_resp(0, k + 4, OUTCOME_CACHE, 0);
+    expect_resp(1, k + 4, OUTCOME_FORWARD, 0, byte_select(d, 8'h0f));
+    load_expect(0, w, 8'hff, 1, 0, OUTCOME_FORWARD, 0, d);
     ticks(4);
     retire_region(1);
     wait_free(1);
+  endtask
+
+  // Mid-traffic reset of the random core, with register traffic going on. The line write that waits
+  // on lw_ready is dropped by the reset.
+  task automatic reset_mid_traffic(int cycles, int run, bit line_waiting);
+    int held = core_held_edges;
+    int probed = core_probed_edges;
+    int moves = axi_moves_in_core_reset;
+    case_mark();
+    engine_start();
+    ticks(run);
+    if (line_waiting) begin
+      lw_ready_drive = 0;
+      ticks(20);
+    end
+    core_reset(cycles);
+    first_cycle_access();
+    core_next_first = 1;
+    core_next_id = 1;
+    case_result($sformatf("core reset of %0d cycles", cycles),
+                $sformatf("after %0d cycles of random traffic%s, %0d of %0d cycles in reset with every core valid and lw_ready high, %0d AXI transfers meanwhile, open, both halves and both loads in the first cycle after",
+                          run, either(line_waiting, " with a line write waiting", ""), core_probed_edges - probed, core_held_edges - held,
+                          axi_moves_in_core_reset - moves));
+  endtask
+
+  // A store address hits a load in cycle t, with a second load in t and a line write waiting. The pin
+  // falls after cycle t + lag, so the report and the second load's response, due in cycle t + 4, fall
+  // in the second cycle of reset (lag 0), the first (lag 1), or one or two cycles before it.
+  task automatic reset_in_flight(int lag, int cycles, bit read_registers);
+    logic [1:0]  r;
+    logic [1:0]  r2;
+    logic [47:3] w = word(36'h7_0000_0002, 2 + lag, 0);
+    logic [31:0] status = '1;
+    logic [31:0] loads = '1;
+    logic [31:0] ctrl = '0;
+    bit          reads_held = 0;
+    bit          reads_done = 0;
+    int          t;
+    int          held = core_held_edges;
+    int          probed = core_probed_edges;
+    string       when[4] = '{"in the second cycle in reset", "in the first cycle in reset", "one cycle before reset",
+                             "two cycles before reset"};
+    case_mark();
+    dir_next_id = 1;
+    open_region(1, r);
+    store(1, word(36'h7_0000_0002, 9, lag), 8'hff, r, store_data(6100 + lag), next_store_bundle());
+    open_region(2, r2);
+    load_expect(0, w, 8'hff, 3, r2, OUTCOME_CACHE, 0);
+    lw_ready_drive = 0;
+    ticks(2);
+    retire_region(2);
+    for (int i = 0; i < 20 && !lw_valid; i++) tick();
+    if (!lw_valid) bench_fail("no line write waiting before the core reset");
+    offer_address(2, w, 8'hff, r2, next_store_bundle());
+    offer_load(1, w, 8'hff, 3, r2, next_load_bundle());
+    tick();
+    t = took_sa;
+    if (took_ld[1] != t) bench_fail("ld1 did not take its load with the store address");
+    ticks(lag);
+
+    // STATUS, LOADS and CTRL read while the core logic is held
+    if (read_registers) fork
+      begin
+        logic [1:0] resp;
+        while (!core_held) axi_step();
+        axi_read(REG_STATUS, status, resp);
+        axi_read(REG_COUNTER, loads, resp);
+        axi_read(REG_CTRL, ctrl, resp);
+        reads_held = core_held;
+        reads_done = 1;
+      end
+    join_none
+    core_reset(cycles);
+    if (read_registers) begin
+      if (!reads_done || !reads_held) bench_fail("the register reads did not finish while the core logic was in reset");
+      if (status != 0 || loads != 0 || ctrl != 32'h1)
+        bench_fail($sformatf("in core reset STATUS reads %h, LOADS %h and CTRL %h, expected 0, 0 and 1", status, loads, ctrl));
+    end
+    first_cycle_access();
+    case_result($sformatf("core reset after cycle t+%0d of a report hit in t", lag),
+                $sformatf("report and ld1 response due %s, line write waiting, %0d of %0d cycles in reset with every core valid high and no output valid%s, first cycle after accepted",
+                          when[lag], core_probed_edges - probed, core_held_edges - held,
+                          either(read_registers, ", STATUS, LOADS and CTRL read in reset as 0, 0 and 1", "")));
   endtask
 
   task automatic test_core_reset();
@@ -3331,60 +3484,157 @@ module midships_stb_tb;
     fork
       axi_traffic();
     join_none
-    engine_start();
-    ticks(500);
-    lw_ready_drive = 0;
-    ticks(20);
-    core_reset(12);
-    first_cycle_access();
-    core_next_first = 1;
-    core_next_id = 1;
-    engine_start();
-    ticks(500);
-    core_reset(6);
-    first_cycle_access();
-    core_next_first = 1;
-    core_next_id = 1;
+    reset_mid_traffic(12, 500, 1);
+    reset_mid_traffic(6, 500, 0);
     engine_start();
     ticks(300);
     engine_finish();
     stop_axi_traffic();
+
+    // directed resets with CTRL away from its reset value, which core reset must leave alone
+    set_ctrl(32'h1);
+    core_reset(4);
+    first_cycle_access();
+    for (int lag = 0; lag < 4; lag++) reset_in_flight(lag, lag == 3 ? 24 : 6, lag == 3);
+    set_ctrl(32'h3);
+    core_next_first = 1;
+    core_next_id = 1;
     counter_round(150);
   endtask
 
-  task automatic test_cfg_reset();
+  // Configuration reset of the given length in cfg_clk cycles, the pin changing in either phase of
+  // cfg_clk. While the logic is in reset the master offers on every channel, with a write that would
+  // clear CTRL if it were taken.
+  task automatic cfg_reset_hold(int cycles, bit fall_late, bit rise_late);
+    if (fall_late) @(negedge core_clk);
+    cfg_rst_n = 0;
+    model.cfg_pin(0, edge_index, next_cfg_edge());
+    repeat (2) axi_step();
+    {s_axi_awvalid, s_axi_wvalid, s_axi_arvalid, s_axi_bready, s_axi_rready} = '1;
+    s_axi_awaddr = REG_CTRL;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'hf;
+    s_axi_araddr = REG_CTRL;
+    repeat (cycles - 2) axi_step();
+    if (rise_late) @(negedge core_clk);
+    cfg_rst_n = 1;
+    model.cfg_pin(1, edge_index, next_cfg_edge());
+    repeat (2) axi_step();
+    {s_axi_awvalid, s_axi_wvalid, s_axi_arvalid, s_axi_bready, s_axi_rready} = '0;
+  endtask
+
+  function automatic void cfg_reset_result(string name, string pending, string first, int held, int probed, int moves);
+    if (core_moves_in_cfg_reset == moves) bench_fail("no core transfer while the configuration logic was in reset");
+    case_result(name, $sformatf("%s, %0d of %0d cfg_clk cycles in reset with every AXI valid, bready and rready high, %0d core transfers meanwhile, %s",
+                                pending, cfg_probed_edges - probed, cfg_held_edges - held, core_moves_in_cfg_reset - moves, first));
+  endfunction
+
+  // Register side of the configuration reset run: three resets under core traffic, with a read
+  // response, a write response and a lone write address pending.
+  task automatic cfg_resets();
     logic [31:0] data;
     logic [1:0]  resp;
+    int          held;
+    int          probed;
+    int          moves;
+    bit          first;
+
+    // read response pending, read in the first cycle after
+    set_ctrl(32'h0);
+    repeat (100) axi_step();
+    {held, probed, moves} = {cfg_held_edges, cfg_probed_edges, core_moves_in_cfg_reset};
+    case_mark();
+    s_axi_arvalid = 1;
+    s_axi_araddr = REG_STATUS;
+    s_axi_rready = 0;
+    do axi_step(); while (!fire_ar);
+    s_axi_arvalid = 0;
+    repeat (3) axi_step();
+    cfg_reset_hold(10, 0, 1);
+    s_axi_arvalid = 1;
+    s_axi_araddr = REG_CTRL;
+    s_axi_rready = 1;
+    axi_step();
+    first = fire_ar;
+    if (!fire_ar) bench_fail("AXI read in the first cycle after configuration reset was not accepted");
+    s_axi_arvalid = 0;
+    axi_step();
+    if (!fire_r || r_data_last != CTRL_RESET) bench_fail($sformatf("CTRL after configuration reset reads %h", r_data_last));
+    s_axi_rready = 0;
+    cfg_reset_result("configuration reset with a read pending", "STATUS read response held by rready low",
+                     $sformatf("CTRL read %s in the first cycle after and %h", either(first, "accepted", "NOT accepted"), r_data_last),
+                     held, probed, moves);
+    repeat (50) axi_step();
+    axi_read_all();
+
+    // write response pending, write in the first cycle after
+    {held, probed, moves} = {cfg_held_edges, cfg_probed_edges, core_moves_in_cfg_reset};
+    case_mark();
+    {s_axi_awvalid, s_axi_wvalid, s_axi_bready} = 3'b110;
+    s_axi_awaddr = REG_CTRL;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'h1;
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      axi_step();
+      if (fire_aw) s_axi_awvalid = 0;
+      if (fire_w) s_axi_wvalid = 0;
+    end
+    repeat (3) axi_step();
+    if (!s_axi_bvalid) bench_fail("no write response pending before the configuration reset");
+    cfg_reset_hold(8, 1, 0);
+    {s_axi_awvalid, s_axi_wvalid, s_axi_bready} = 3'b111;
+    s_axi_awaddr = REG_CTRL;
+    s_axi_wdata = 32'h1;
+    s_axi_wstrb = 4'h1;
+    axi_step();
+    first = fire_aw && fire_w;
+    if (!first) bench_fail("AXI write in the first cycle after configuration reset was not accepted");
+    {s_axi_awvalid, s_axi_wvalid} = 2'b00;
+    axi_step();
+    if (!fire_b || b_resp_last != RESP_OKAY) bench_fail("the write in the first cycle after configuration reset got no OKAY");
+    s_axi_bready = 0;
+    axi_read(REG_CTRL, data, resp);
+    if (data != 32'h1) bench_fail($sformatf("CTRL reads %h after the write in the first cycle after configuration reset", data));
+    cfg_reset_result("configuration reset with a write pending", "write response held by bready low",
+                     $sformatf("CTRL write %s in the first cycle after, CTRL then %h", either(first, "accepted", "NOT accepted"), data),
+                     held, probed, moves);
+
+    // a write address without its data: the data half after the reset waits for a new address
+    {held, probed, moves} = {cfg_held_edges, cfg_probed_edges, core_moves_in_cfg_reset};
+    case_mark();
+    s_axi_awvalid = 1;
+    s_axi_awaddr = REG_CTRL;
+    do axi_step(); while (!fire_aw);
+    s_axi_awvalid = 0;
+    repeat (2) axi_step();
+    cfg_reset_hold(6, 1, 1);
+    {s_axi_wvalid, s_axi_bready} = 2'b11;
+    s_axi_wdata = 32'h2;
+    s_axi_wstrb = 4'h1;
+    repeat (4) begin
+      axi_step();
+      if (fire_w) s_axi_wvalid = 0;
+      if (fire_b) bench_fail("a data half after configuration reset completed the write address taken before it");
+    end
+    s_axi_awvalid = 1;
+    do axi_step(); while (!fire_aw);
+    s_axi_awvalid = 0;
+    do axi_step(); while (!fire_b);
+    s_axi_bready = 0;
+    axi_read(REG_CTRL, data, resp);
+    if (data != 32'h2) bench_fail($sformatf("CTRL reads %h, expected 2 from the write completed after configuration reset", data));
+    cfg_reset_result("configuration reset with a write address pending", "AW taken, W held back",
+                     $sformatf("W alone after it left unanswered until a new AW, CTRL then %h", data), held, probed, moves);
+    set_ctrl(32'h3);
+    axi_read_all();
+  endtask
+
+  task automatic test_cfg_reset();
     random_knobs();
     axi_idle = 0;
     fork
       begin
-        set_ctrl(32'h0);
-        repeat (100) axi_step();
-        s_axi_arvalid = 1;
-        s_axi_araddr = REG_STATUS;
-        s_axi_rready = 0;
-        do axi_step(); while (!fire_ar);
-        s_axi_arvalid = 0;
-        repeat (3) axi_step();
-        cfg_rst_n = 0;
-        model.cfg_pin(0, edge_index, next_cfg_edge());
-        repeat (10) axi_step();
-        @(negedge core_clk);
-        cfg_rst_n = 1;
-        model.cfg_pin(1, edge_index, next_cfg_edge());
-        repeat (2) axi_step();
-        s_axi_arvalid = 1;
-        s_axi_araddr = REG_CTRL;
-        s_axi_rready = 1;
-        axi_step();
-        if (!fire_ar) bench_fail("AXI read in the first cycle after configuration reset was not accepted");
-        s_axi_arvalid = 0;
-        axi_step();
-        if (!fire_r || r_data_last != CTRL_RESET) bench_fail($sformatf("CTRL after configuration reset reads %h", r_data_last));
-        s_axi_rready = 0;
-        repeat (50) axi_step();
-        axi_read_all();
+        cfg_resets();
         axi_idle = 1;
       end
     join_none

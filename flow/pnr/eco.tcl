@@ -42,6 +42,8 @@ report_stage eco-before
 # One fix a line, applied in order:
 #   resize INSTANCE CELL
 #   hold_buffer PIN CELL
+#   port_buffer PORT CELL
+#   repair_design
 #   repair_setup
 #   repair_hold
 # ECO_FIXES may name a file of such lines in place of this list.
@@ -77,6 +79,16 @@ foreach fix $fixes {
     }
     hold_buffer {
       insert_buffer -buffer_cell [lindex $words 2] -load_pins [get_pins [lindex $words 1]]
+    }
+    port_buffer {
+      set port [$block findBTerm [lindex $words 1]]
+      set pin [[lindex [$port getBPins] 0] getBBox]
+      set location [list [um [expr {([$pin xMin] + [$pin xMax]) / 2}]] [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
+      insert_buffer -buffer_cell [lindex $words 2] -net [[$port getNet] getName] -location $location \
+        -buffer_name port_[lindex $words 1] -net_name port_[lindex $words 1]_net
+    }
+    repair_design {
+      repair_design -slew_margin $repair_margin -cap_margin $repair_margin
     }
     repair_setup {
       repair_timing -setup -repair_tns 100 -max_passes 20

@@ -142,7 +142,7 @@ proc report_cell_kinds {stage} {
 }
 
 # PORT BUFFERS
-# A switching port must meet a buffer and nothing else.
+# A switching port must meet buffers (BUF or the hold buffers HB) and nothing else.
 proc report_port_buffers {stage} {
   set bare {}
   set ports 0
@@ -157,7 +157,7 @@ proc report_port_buffers {stage} {
     }
     incr ports
     foreach master $masters {
-      if {![regexp {^BUF} $master]} {
+      if {![regexp {^(BUF|HB)} $master]} {
         lappend bare [$port getName]
         break
       }

@@ -6,22 +6,28 @@ const
   REGIONS : 2;
   LOADS : 2;                -- loads the core keeps until their region retires
   REPORTS : 1;              -- inversion reports in flight to the core
+  HOIST : SLOTS;            -- load positions beyond the next store number
 
   -- Each switch breaks one rule so that mk/model.mk can show the check that catches it.
   FAULT : 0;
   FAULT_AGE_FROM_HEAD : 1;  -- store check ages taken from the oldest held slot
   FAULT_LINE_WAITS : 2;     -- open line closes only for a store of another line
-  FAULT_REPLAY_KEEPS : 3;   -- a replay keeps its record
+  FAULT_REPLAY_KEEPS : 3;   -- a replay keeps its record as a live record
   FAULT_NO_OWN_CAUSE : 4;   -- replay cause without the own-region bit
   FAULT_FREE_EARLY : 5;     -- slots freed before the cache has the line
   FAULT_RETIRE_REPORTED : 6; -- retire accepted for a region that has a report
+  FAULT_NO_RESERVE : 7;     -- a replay frees its record
+  FAULT_READY_ON_RECORDS : 8; -- no replay for no record, a load waits for one at the port
+  FAULT_NO_FAR : 9;         -- no replay for position too far
+  FAULT_NO_RECORD_ROLLBACK : 10; -- core does not roll back younger regions for a record
+  FAULT_POSITION_WRAPS : 11; -- core sends a load 2 * SLOTS past st_free_seq
 
 type
   seq_t : 0..SEQS-1;
   slot_t : 0..SLOTS-1;
   region_t : 0..REGIONS-1;
   ring_t : 0..REGIONS;
-  record_t : 0..RECORDS-1;
+  record_t : scalarset(RECORDS);
   load_t : scalarset(LOADS);
   report_t : 0..REPORTS;
   dist_t : 1..SLOTS;
@@ -30,9 +36,9 @@ type
   word_t : enum { WORD_A, WORD_B };   -- one page offset, two page tags, so two lines
 
   outcome_t : enum { CACHE, FORWARDED, REPLAY };
-  cause_t : enum { NOT_PRESENT, PARTIAL, TAG_DIFFERS };
+  cause_t : enum { NOT_PRESENT, PARTIAL, TAG_DIFFERS, TOO_FAR, NO_RECORD };
   phase_t : enum { SPECULATIVE, COMMITTABLE, MERGED, ACCEPTED, IN_CACHE };
-  load_state_t : enum { IDLE, REPLAYED, DONE };
+  load_state_t : enum { IDLE, OFFERED, REPLAYED, DONE };
 
   core_store_t : record
     live : boolean;
@@ -54,6 +60,7 @@ type
     source : seq_t;
     stale : boolean;        -- an older store has since changed a byte it returned
     own : boolean;          -- last replay was against a store of its own region
+    kept : boolean;         -- last replay kept its record for the region
   end;
 
   slot_entry_t : record
@@ -69,6 +76,7 @@ type
 
   record_entry_t : record
     valid : boolean;
+    reserved : boolean;     -- kept by a replay for its region
     load : load_t;          -- recovery data, the load's bundle address
     word : word_t;
     mask : mask_t;
@@ -238,6 +246,61 @@ begin
   error "no committable store";
 end;
 
+-- RECORDS
+function record_held(r : record_t) : boolean;
+begin
+  return rec[r].valid | rec[r].reserved;
+end;
+
+-- one that a replay of the region left reserved, else a free one
+function record_for(region : region_t; var index : record_t) : boolean;
+begin
+  for r : record_t do
+    if rec[r].reserved then
+      if rec[r].region = region then
+        index := r;
+        return true;
+      end;
+    end;
+  end;
+  for r : record_t do
+    if !record_held(r) then
+      index := r;
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function region_has_records(region : region_t) : boolean;
+begin
+  return exists r : record_t do record_held(r) & rec[r].region = region end;
+end;
+
+procedure free_record(r : record_t);
+begin
+  undefine rec[r];
+  rec[r].valid := false;
+  rec[r].reserved := false;
+end;
+
+-- a load placed after store numbers not yet allocated
+function ahead(i : load_t) : boolean;
+begin
+  if load[i].state = IDLE | core_open = 0 then
+    return false;
+  end;
+  if load[i].region != core_newest() then
+    return false;
+  end;
+  return diff(load[i].pos, core_first[load[i].region]) > diff(core_next, core_first[load[i].region]);
+end;
+
+function hoisted() : boolean;
+begin
+  return exists i : load_t do ahead(i) end;
+end;
+
 -- BLOCK: LOAD PORT
 procedure block_load(i : load_t);
 var
@@ -250,18 +313,19 @@ var
   own : boolean;
   expect : boolean;
   expect_seq : seq_t;
+  reach : 0..SEQS;
+  younger : region_t;
+  took_reserved : boolean;
+  flagged : boolean;
 begin
   alias l : load[i] do
 
-  -- record, find first free
-  found := false;
-  for r : record_t do
-    if !found & !rec[r].valid then
-      found := true;
-      index := r;
-    end;
+  found := record_for(l.region, index);
+  assert found | !l.kept "load sent again after a replay finds no record";
+  took_reserved := false;
+  if found then
+    took_reserved := rec[index].reserved;
   end;
-  assert found "load accepted without a free record";
 
   -- youngest older visible store that overlaps
   have := false;
@@ -278,52 +342,68 @@ begin
     end;
   end;
 
-  -- the same match from the core's own list of stores
+  -- The same match from the core's own list of stores, in program order. The
+  -- core places the load by its region, so a position that wraps is still seen.
+  reach := diff(core_first[l.region], head) + diff(l.pos, core_first[l.region]);
   expect := false;
   for k : slot_t do
     if core_store[k].live & core_store[k].addr_sent then
-      if older(core_store[k].seq, l.pos) & overlap(core_store[k].mask, l.mask) then
+      if diff(core_store[k].seq, head) < reach & overlap(core_store[k].mask, l.mask) then
         if !expect then
           expect := true;
           expect_seq := core_store[k].seq;
-        elsif diff(l.pos, core_store[k].seq) < diff(l.pos, expect_seq) then
+        elsif diff(core_store[k].seq, head) > diff(expect_seq, head) then
           expect_seq := core_store[k].seq;
         end;
       end;
     end;
   end;
-  assert expect = have "load match differs from the youngest older visible store";
-  if have then
-    assert expect_seq = slot[best].seq "load match is not the youngest older version";
-  end;
 
   -- outcome in priority order
   own := false;
   cause := NOT_PRESENT;
-  if !have then
-    outcome := CACHE;
+  if !found then
+    outcome := REPLAY;
+    cause := NO_RECORD;
+  elsif diff(l.pos, head) > SLOTS & FAULT != FAULT_NO_FAR then
+    outcome := REPLAY;
+    cause := TOO_FAR;
   else
-    if !isundefined(slot[best].region) then
-      own := slot[best].region = l.region;
+    assert expect = have "load match differs from the youngest older visible store";
+    if have then
+      assert expect_seq = slot[best].seq "load match is not the youngest older version";
     end;
-    if !covers(slot[best].mask, l.mask) then
-      outcome := REPLAY;
-      cause := PARTIAL;
-    elsif !slot[best].data then
-      outcome := REPLAY;
-      cause := NOT_PRESENT;
-    elsif slot[best].word != l.word then
-      outcome := REPLAY;
-      cause := TAG_DIFFERS;
+    if !have then
+      outcome := CACHE;
     else
-      outcome := FORWARDED;
+      if !isundefined(slot[best].region) then
+        own := slot[best].region = l.region;
+      end;
+      if !covers(slot[best].mask, l.mask) then
+        outcome := REPLAY;
+        cause := PARTIAL;
+      elsif !slot[best].data then
+        outcome := REPLAY;
+        cause := NOT_PRESENT;
+      elsif slot[best].word != l.word then
+        outcome := REPLAY;
+        cause := TAG_DIFFERS;
+      else
+        outcome := FORWARDED;
+      end;
     end;
   end;
   cover "replay for partial cover" outcome = REPLAY & cause = PARTIAL;
   cover "replay for data not present" outcome = REPLAY & cause = NOT_PRESENT;
   cover "replay for a differing tag" outcome = REPLAY & cause = TAG_DIFFERS;
   cover "own-region replay" outcome = REPLAY & own & cause != NOT_PRESENT;
-  cover "older-region replay" outcome = REPLAY & !own & cause != NOT_PRESENT;
+  cover "older-region replay" outcome = REPLAY & !own & (cause = PARTIAL | cause = TAG_DIFFERS);
+  cover "replay for position too far" outcome = REPLAY & cause = TOO_FAR;
+  cover "hoisted load forwarded" outcome = FORWARDED & l.region = core_newest()
+    & diff(l.pos, core_first[l.region]) > diff(core_next, core_first[l.region]);
+  cover "replay for no record" outcome = REPLAY & cause = NO_RECORD;   -- records
+  cover "load takes a record reserved for its region" took_reserved;
+  cover "no record for a load of the oldest region" outcome = REPLAY & cause = NO_RECORD & l.region = core_oldest;   -- records
   if FAULT = FAULT_NO_OWN_CAUSE then
     own := false;
   end;
@@ -337,32 +417,75 @@ begin
     end;
   end;
 
-  -- record of what the load read, released at once by a replay
-  if outcome != REPLAY | FAULT = FAULT_REPLAY_KEEPS then
-    rec[index].valid := true;
-    rec[index].load := i;
-    rec[index].word := l.word;
-    rec[index].mask := l.mask;
-    rec[index].pos := l.pos;
-    rec[index].region := l.region;
-    rec[index].read_cache := !have;
-    if have then
-      rec[index].dist := diff(l.pos, slot[best].seq);
+  -- A new load that takes a reserved record may leave a replayed load of its
+  -- region without one, so none of them counts on a reservation any more.
+  if took_reserved & !l.kept then
+    for j : load_t do
+      if load[j].state = REPLAYED | load[j].state = OFFERED then
+        if load[j].region = l.region then
+          load[j].kept := false;
+        end;
+      end;
+    end;
+  end;
+  l.kept := false;
+
+  -- record of what the load read, kept for its region by a replay
+  if found then
+    if outcome != REPLAY | FAULT = FAULT_REPLAY_KEEPS then
+      rec[index].valid := true;
+      rec[index].reserved := false;
+      rec[index].load := i;
+      rec[index].word := l.word;
+      rec[index].mask := l.mask;
+      rec[index].pos := l.pos;
+      rec[index].region := l.region;
+      rec[index].read_cache := !have;
+      if have then
+        rec[index].dist := diff(l.pos, slot[best].seq);
+      else
+        undefine rec[index].dist;
+      end;
+    elsif FAULT = FAULT_NO_RESERVE then
+      free_record(index);
     else
-      undefine rec[index].dist;
+      undefine rec[index];
+      rec[index].valid := false;
+      rec[index].reserved := true;
+      rec[index].region := l.region;
     end;
   end;
 
   -- the response reaches the core, which notes what the load returned
-  l.record_index := index;
+  if found then
+    l.record_index := index;
+  else
+    undefine l.record_index;
+  end;
   l.stale := false;
   if outcome = REPLAY then
     l.state := REPLAYED;
     undefine l.read_cache;
     undefine l.source;
+    l.kept := found;
     l.own := own & cause != NOT_PRESENT;
     if l.own then
       must_rollback[l.region] := true;
+    end;
+
+    -- With no record for the oldest region, the core rolls back the oldest
+    -- younger region that holds records.
+    if cause = NO_RECORD & l.region = core_oldest & FAULT != FAULT_NO_RECORD_ROLLBACK then
+      flagged := false;
+      for n : region_t do
+        younger := (core_oldest + n) % REGIONS;
+        if !flagged & n > 0 & core_is_open(younger) then
+          if region_has_records(younger) then
+            flagged := true;
+            must_rollback[younger] := true;
+          end;
+        end;
+      end;
     end;
   else
     l.state := DONE;
@@ -522,10 +645,9 @@ begin
     end;
   end;
   for rr : record_t do
-    if rec[rr].valid then
+    if record_held(rr) then
       if rec[rr].region = r then
-        undefine rec[rr];
-        rec[rr].valid := false;
+        free_record(rr);
       end;
     end;
   end;
@@ -562,10 +684,9 @@ begin
 
   -- records and reports of the removed regions
   for rr : record_t do
-    if rec[rr].valid then
+    if record_held(rr) then
       if kill[rec[rr].region] then
-        undefine rec[rr];
-        rec[rr].valid := false;
+        free_record(rr);
       end;
     end;
   end;
@@ -659,7 +780,7 @@ begin
     end;
   end;
   for r : record_t do
-    if rec[r].valid then
+    if record_held(r) then
       rec[r].region := ring_pos(rec[r].region, shift);
     end;
   end;
@@ -719,8 +840,7 @@ begin
   undefine retire_end;
   head := 0;
   for r : record_t do
-    undefine rec[r];
-    rec[r].valid := false;
+    free_record(r);
   end;
   line_open := false;
   undefine line_word;
@@ -736,7 +856,7 @@ end;
 -- CORE: PROGRAM
 
 rule "core opens a region"
-  !drain & core_open < REGIONS
+  !drain & core_open < REGIONS & !hoisted()
 ==>
 begin
   core_first[(core_oldest + core_open) % REGIONS] := core_next;
@@ -745,7 +865,7 @@ begin
 end;
 
 rule "core allocates a store"
-  !drain & core_open > 0 & diff(core_next, head) < SLOTS
+  (!drain | hoisted()) & core_open > 0 & diff(core_next, head) < SLOTS
   & !(retire_offer & core_open = 1)
 ==>
 begin
@@ -787,28 +907,61 @@ ruleset k : slot_t do
   end;
 end;
 
--- A load is sent at its place in program order, so it runs ahead of every older
--- store half not yet sent. Loads read word A, byte 0 or both bytes, because the
--- other choices add no case.
-ruleset i : load_t; m : mask_t do
+-- The port takes a load at once. Only with the fault does a load without a
+-- record stay offered, and then it holds the port.
+function offered() : boolean;
+begin
+  return exists i : load_t do load[i].state = OFFERED end;
+end;
+
+function record_free_for(region : region_t) : boolean;
+begin
+  return exists r : record_t do !record_held(r) | (rec[r].reserved & rec[r].region = region) end;
+end;
+
+procedure offer_load(i : load_t);
+begin
+  if FAULT = FAULT_READY_ON_RECORDS & !record_free_for(load[i].region) then
+    load[i].state := OFFERED;
+  else
+    block_load(i);
+  end;
+end;
+
+-- A new load goes to the newest region, after every number allocated so far or
+-- hoisted above up to HOIST numbers not yet allocated, so it runs ahead of every
+-- older store half not yet sent. Its region spans at most SLOTS numbers, and its
+-- position stays below 2 * SLOTS past st_free_seq. Loads read word A, byte 0 or
+-- both bytes, because the other choices add no case.
+ruleset i : load_t; m : mask_t; a : 0..HOIST do
   rule "load request"
     !drain & load[i].state = IDLE & m != 2 & core_open > 0 & !(retire_offer & core_open = 1)
-    & exists r : record_t do !rec[r].valid end
-    & loads_of(core_newest()) < RECORDS
+    & loads_of(core_newest()) < RECORDS & !offered()
+    & diff(core_next, core_first[core_newest()]) + a <= SLOTS
+    & (diff(core_next, head) + a < SEQS | (FAULT = FAULT_POSITION_WRAPS & diff(core_next, head) + a = SEQS))
   ==>
   begin
-    load[i].pos := core_next;
+    load[i].pos := (core_next + a) % SEQS;
     load[i].region := core_newest();
     load[i].word := WORD_A;
     load[i].mask := m;
-    block_load(i);
+    load[i].kept := false;
+    offer_load(i);
   end;
 end;
 
 ruleset i : load_t do
   rule "load request after replay"
-    load[i].state = REPLAYED & !load[i].own
-    & exists r : record_t do !rec[r].valid end
+    load[i].state = REPLAYED & !load[i].own & !offered()
+  ==>
+  begin
+    offer_load(i);
+  end;
+end;
+
+ruleset i : load_t do
+  rule "block accepts the offered load"
+    load[i].state = OFFERED & record_free_for(load[i].region)
   ==>
   begin
     block_load(i);
@@ -823,6 +976,7 @@ rule "core offers retire"
            -> core_store[k].addr_sent & core_store[k].data_sent) end)
   & (forall i : load_t do
        load[i].state != IDLE -> (load[i].region = core_oldest -> load[i].state = DONE) end)
+  & !(core_open = 1 & hoisted())
 ==>
 begin
   retire_offer := true;

@@ -10,6 +10,7 @@ const
   LOAD_BUDGET : 3;          -- load requests of one program, replays included
   PORTS_USED : 2;           -- load ports that take requests
   STORE_VARIANTS : 3;       -- word A both bytes, word A byte 1, word B
+  HOIST : 0;                -- load positions beyond the next store number
   COMMIT : true;            -- retired stores commit, go out as lines and free their slots
   LINE_HOLD : 4;
   FREE_LAG : 3;             -- st_free_seq trails the oldest held number
@@ -25,6 +26,8 @@ const
   FAULT_PRESENT_LATE : 5;    -- data present taken in cycle 2 instead of cycle 1
   FAULT_OWN_BY_ID : 6;       -- own-region bit from region ids alone, retired stores included
   FAULT_RETIRE_LOADS : 7;    -- retire does not wait for loads of the region
+  FAULT_NO_FAR : 8;          -- no replay for position too far
+  FAULT_RESERVE_SEEN : 9;    -- a load sees the record reserved at the end of its own cycle
 
 type
   seq_t : 0..SEQS-1;
@@ -33,10 +36,11 @@ type
   ring_t : 0..REGIONS;
   port_t : 0..PORTS-1;
   record_t : 0..RECORDS-1;
-  count_t : 0..RECORDS;
   load_t : 0..LOADS-1;
   store_budget_t : 0..STORE_BUDGET;
   load_budget_t : 0..LOAD_BUDGET;
+  hoist_t : 0..HOIST;
+  choice_t : 0..LOADS*(HOIST+1);   -- none, or a load and how far it is hoisted
   dist_t : 1..SLOTS;
   mask_t : 2..3;            -- store byte enables of a two-byte word; loads read both bytes
   hold_t : 1..LINE_HOLD;
@@ -46,7 +50,7 @@ type
   word_t : enum { WORD_A, WORD_B };   -- one page offset, two page tags, so two lines
 
   outcome_t : enum { CACHE, FORWARDED, REPLAY };
-  cause_t : enum { NOT_PRESENT, PARTIAL, TAG_DIFFERS };
+  cause_t : enum { NOT_PRESENT, PARTIAL, TAG_DIFFERS, TOO_FAR, NO_RECORD };
   read_t : enum { READ_UNKNOWN, READ_CACHE, READ_VERSION, READ_NONE };
   phase_t : enum { SPECULATIVE, COMMITTABLE, MERGED, WRITING, HOLDING };
   load_state_t : enum { IDLE, FLIGHT, REPLAYED };
@@ -94,13 +98,16 @@ type
   request_t : record        -- cycle 1
     valid : boolean;
     load : load_t;
+    has_record : boolean;
     index : record_t;
   end;
 
   compare_t : record        -- cycle 2
     valid : boolean;
     load : load_t;
+    has_record : boolean;
     index : record_t;
+    far : boolean;          -- position more than SLOTS past the oldest held number
     match : array [slot_t] of boolean;
     covered : array [slot_t] of boolean;
     present : array [slot_t] of boolean;
@@ -110,7 +117,9 @@ type
   select_t : record         -- cycle 3
     valid : boolean;
     load : load_t;
+    has_record : boolean;
     index : record_t;
+    far : boolean;
     have : boolean;
     covered : boolean;
     present : boolean;
@@ -129,12 +138,13 @@ type
 
   record_entry_t : record
     valid : boolean;
+    reserved : boolean;     -- kept by a replay for its region
     pos : seq_t;
     region : region_t;
     read : read_t;
     dist : dist_t;
     spec_read : read_t;     -- what the load read by the specification
-    spec_dist : dist_t;
+    spec_dist : seq_t;      -- not dist_t, because a fault can put it past SLOTS
     stale : boolean;
   end;
 
@@ -179,6 +189,7 @@ var
   cache_lag : lag_t;        -- word A, cycles until the cache returns the last line write
   stores_left : store_budget_t;
   loads_left : load_budget_t;
+  hoist_left : hoist_t;     -- numbers the newest region owes its hoisted loads
 
   -- BLOCK
   slot : array [slot_t] of slot_entry_t;
@@ -267,8 +278,9 @@ end;
 -- CORE: WHAT A LOAD MEANS
 -- Computed from the core's own list of stores after the cycle in which the
 -- load is accepted, so it holds every half accepted in that cycle and no store
--- freed or removed at its end.
-procedure expect_load(i : load_t; lag : lag_t);
+-- freed or removed at its end. Age is program order from the oldest held number,
+-- which the position too far rule must make equal to the block's ages.
+procedure expect_load(i : load_t; lag : lag_t; record_found : boolean);
 var
   have : boolean;
   best : slot_t;
@@ -277,11 +289,11 @@ begin
   have := false;
   for k : slot_t do
     if core_store[k].live & core_store[k].addr_sent then
-      if older(core_store[k].seq, l.pos) then
+      if diff(core_store[k].seq, head) < diff(l.pos, head) then
         if !have then
           have := true;
           best := k;
-        elsif diff(l.pos, core_store[k].seq) < diff(l.pos, core_store[best].seq) then
+        elsif diff(core_store[k].seq, head) > diff(core_store[best].seq, head) then
           best := k;
         end;
       end;
@@ -291,7 +303,13 @@ begin
   l.expect_own := false;
   undefine l.expect_cause;
   undefine l.expect_source;
-  if !have then
+  if !record_found then
+    l.expect_outcome := REPLAY;
+    l.expect_cause := NO_RECORD;
+  elsif diff(l.pos, head) > SLOTS & FAULT != FAULT_NO_FAR then
+    l.expect_outcome := REPLAY;
+    l.expect_cause := TOO_FAR;
+  elsif !have then
     l.expect_outcome := CACHE;
   else
     if !isundefined(core_store[best].region) then
@@ -354,6 +372,7 @@ begin
   cache_lag := 0;
   stores_left := STORE_BUDGET;
   loads_left := LOAD_BUDGET;
+  hoist_left := 0;
   write_addr_valid := false;
   undefine write_addr_seq;
   undefine write_addr_word;
@@ -371,6 +390,7 @@ begin
     for r : record_t do
       undefine rec[p][r];
       rec[p][r].valid := false;
+      rec[p][r].reserved := false;
       recovery[p][r] := false;
     end;
     for n : buffer_t do
@@ -394,10 +414,8 @@ begin
 end;
 
 -- RECORDS AND RECOVERY MEMORY
-procedure release_record(p : port_t; r : record_t);
+procedure forget_owner(p : port_t; r : record_t);
 begin
-  undefine rec[p][r];
-  rec[p][r].valid := false;
   recovery[p][r] := false;
   for n : buffer_t do
     if wbuf[p][n].valid then
@@ -408,16 +426,58 @@ begin
   end;
 end;
 
-function free_records(p : port_t) : count_t;
-var n : count_t;
+procedure free_record(p : port_t; r : record_t);
 begin
-  n := 0;
-  for r : record_t do
-    if !rec[p][r].valid then
-      n := n + 1;
+  undefine rec[p][r];
+  rec[p][r].valid := false;
+  rec[p][r].reserved := false;
+  forget_owner(p, r);
+end;
+
+procedure reserve_record(p : port_t; r : record_t);
+var region : region_t;
+begin
+  region := rec[p][r].region;
+  undefine rec[p][r];
+  rec[p][r].valid := false;
+  rec[p][r].reserved := true;
+  rec[p][r].region := region;
+  forget_owner(p, r);
+end;
+
+function record_held(p : port_t; r : record_t) : boolean;
+begin
+  return rec[p][r].valid | rec[p][r].reserved;
+end;
+
+-- The record search of cycle 0, on the records at the start of the cycle. It
+-- takes one that a replay reserved for the region, else a free one, and never
+-- the one that the load of the previous cycle is taking.
+procedure record_search(p : port_t; region : region_t; var found : boolean; var index : record_t);
+begin
+  found := false;
+  for x : record_t do
+    if !found & rec[p][x].reserved & !(req[p].valid & req[p].has_record & req[p].index = x) then
+      if rec[p][x].region = region then
+        found := true;
+        index := x;
+      end;
     end;
   end;
-  return n;
+  for x : record_t do
+    if !found & !record_held(p, x) & !(req[p].valid & req[p].has_record & req[p].index = x) then
+      found := true;
+      index := x;
+    end;
+  end;
+end;
+
+-- the same as the interface specification counts it
+function record_counts(p : port_t; region : region_t) : boolean;
+begin
+  return exists x : record_t do
+    (!record_held(p, x) | (rec[p][x].reserved & rec[p][x].region = region))
+    & !(req[p].valid & req[p].has_record & req[p].index = x) end;
 end;
 
 function buffer_count(p : port_t) : 0..BUFFER;
@@ -509,7 +569,7 @@ begin
         end;
       end;
     end;
-    if c.word = WORD_A & req[p].valid then
+    if c.word = WORD_A & req[p].valid & req[p].has_record then
       if older(c.seq, load[req[p].load].pos) then
         c.expect[p][req[p].index] := true;
         c.expect_region[p][req[p].index] := load[req[p].load].region;
@@ -524,18 +584,47 @@ begin
 end;
 
 -- GUARDS ON THE CORE
-function load_choice_ok(p : port_t; c : 0..LOADS) : boolean;
+function choice_load(c : choice_t) : load_t;
+begin
+  return (c - 1) % LOADS;
+end;
+
+function choice_hoist(c : choice_t) : hoist_t;
+begin
+  return (c - 1) / LOADS;
+end;
+
+-- A new load goes to the newest region, placed after the numbers allocated so
+-- far or hoisted above a few that the program will still allocate. Its region
+-- spans at most SLOTS numbers and its position stays within 2 * SLOTS of
+-- st_free_seq. A replayed load is sent again on its own port, where its record
+-- is reserved.
+function load_choice_ok(p : port_t; c : choice_t) : boolean;
+var
+  i : load_t;
+  a : hoist_t;
 begin
   if c = 0 then
     return true;
   end;
+  i := choice_load(c);
+  a := choice_hoist(c);
   if p >= PORTS_USED | !ld_ready[p] | loads_left = 0 then
     return false;
   end;
-  if load[c - 1].state = IDLE then
-    return core_open > 0 & !(retire_valid & core_open = 1);
+  if load[i].state = IDLE then
+    if core_open = 0 | (retire_valid & core_open = 1) then
+      return false;
+    end;
+    if a = 0 then
+      return true;
+    end;
+    return a <= stores_left
+           & diff(core_next, core_first[core_newest()]) + a <= SLOTS
+           & diff(core_next, st_free_seq()) + a < SEQS;
   end;
-  return load[c - 1].state = REPLAYED & !load[c - 1].own & !(retire_valid & load[c - 1].region = core_oldest);
+  return a = 0 & load[i].state = REPLAYED & !load[i].own & load[i].port = p
+         & !(retire_valid & load[i].region = core_oldest);
 end;
 
 function oldest_flagged() : region_t;
@@ -586,7 +675,7 @@ begin
   flagged := exists n : region_t do n < core_open & must_rollback[(core_oldest + n) % REGIONS] end;
   switch c
   case 0: return true;
-  case 1: return core_open < REGIONS;
+  case 1: return core_open < REGIONS & hoist_left = 0;
   case 2: return flagged;
   else return flagged & core_open < REGIONS;
   endswitch;
@@ -639,7 +728,7 @@ begin
   end;
   for p : port_t do
     for r : record_t do
-      if rec[p][r].valid then
+      if record_held(p, r) then
         rec[p][r].region := rename(rec[p][r].region);
       end;
     end;
@@ -727,28 +816,39 @@ begin
 end;
 
 -- ONE CYCLE
--- The parameters are the inputs in this cycle: a load on each port, one store
--- half (address of slot k as word A with both bytes, word A with byte 1, or
--- word B, or the data of slot k), and one of region open, rollback, rollback
--- with open, lw_ready, or an early retire offer. Rumur copies the state for
+-- The parameters are the inputs in this cycle: a load on each port (a new one
+-- with its hoist), one store half (address of slot k as word A with both
+-- bytes, word A with byte 1, or word B, or the data of slot k), and one of
+-- region open, rollback, rollback with open, lw_ready, or an early retire offer. Rumur copies the state for
 -- every combination, so the core sends at most one store half a cycle, the
 -- cache takes a line write only in a cycle without region control, and the core
 -- otherwise offers retire by itself once the region's loads have answered.
-ruleset l0 : 0..LOADS; l1 : 0..LOADS; st : 0..4*SLOTS; rg : 0..5 do
+ruleset l0 : choice_t; l1 : choice_t; st : 0..4*SLOTS; rg : 0..5 do
 rule "cycle"
   (rg != 4 | line_out)
   & (rg != 5 | retire_allowed(true))
   & (st = 0 | (st <= 3 * SLOTS & core_store[(st - 1) / 3].live & !core_store[(st - 1) / 3].addr_sent)
             | (st > 3 * SLOTS & core_store[st - 3 * SLOTS - 1].live & !core_store[st - 3 * SLOTS - 1].data_sent))
-  & (l0 = 0 | l1 = 0 | (l0 != l1 & loads_left >= 2))
+  & (l0 = 0 | l1 = 0 | (choice_load(l0) != choice_load(l1) & loads_left >= 2))
   & (l0 = 0 | load_choice_ok(0, l0)) & (l1 = 0 | load_choice_ok(1, l1))
   & (rg = 0 | rg >= 4 | control_ok(rg))
+  & !(rg = 1 & ((l0 != 0 & choice_hoist(l0) > 0) | (l1 != 0 & choice_hoist(l1) > 0)))
   & (st = 0 | st > 3 * SLOTS | (st - 1) % 3 < STORE_VARIANTS)
   & !((rg = 2 | rg = 3) & retire_valid & retire_ready & oldest_flagged() = core_oldest)
 ==>
 var
   take : array [port_t] of boolean;
   who : array [port_t] of load_t;
+  hoist : array [port_t] of hoist_t;
+  record_found : array [port_t] of boolean;
+  record_index : array [port_t] of record_t;
+  record_expected : array [port_t] of boolean;
+  took_reserved : boolean;
+  reserved_now : array [port_t] of boolean;
+  too_far : boolean;
+  reserved_freed : boolean;
+  younger : region_t;
+  flagged : boolean;
   addr_now : boolean;
   addr_slot : slot_t;
   addr_word : word_t;
@@ -808,6 +908,7 @@ var
   load_busy : array [region_t] of boolean;    -- load of the region in this or the last two cycles
 begin
   valid_at_start := retire_valid;
+  reserved_freed := false;
   meet_same := false;
   meet_next := false;
   meet_recovery := false;
@@ -828,11 +929,13 @@ begin
   end;
   if l0 != 0 then
     take[0] := true;
-    who[0] := l0 - 1;
+    who[0] := choice_load(l0);
+    hoist[0] := choice_hoist(l0);
   end;
   if l1 != 0 then
     take[1] := true;
-    who[1] := l1 - 1;
+    who[1] := choice_load(l1);
+    hoist[1] := choice_hoist(l1);
   end;
   addr_now := st != 0 & st <= 3 * SLOTS;
   if addr_now then
@@ -843,6 +946,28 @@ begin
   data_now := st > 3 * SLOTS;
   if data_now then
     data_slot := st - 3 * SLOTS - 1;
+  end;
+
+  -- RECORDS FOR THE LOADS OF THIS CYCLE
+  took_reserved := false;
+  for p : port_t do
+    record_found[p] := false;
+    record_expected[p] := false;
+    reserved_now[p] := false;
+    if take[p] then
+      if load[who[p]].state = IDLE then
+        r := start_newest;
+      else
+        r := load[who[p]].region;
+      end;
+      record_search(p, r, found, pick_index);
+      record_found[p] := found;
+      if found then
+        record_index[p] := pick_index;
+        took_reserved := took_reserved | rec[p][pick_index].reserved;
+      end;
+      record_expected[p] := record_counts(p, r);
+    end;
   end;
 
   -- REGION CONTROL: RETIRE FIRST, THEN ROLLBACK, THEN OPEN
@@ -897,6 +1022,22 @@ begin
           l.own := resp[p].own & resp[p].cause != NOT_PRESENT;
           if l.own then
             must_rollback[l.region] := true;
+          end;
+
+          -- With no record for the oldest region, the core rolls back the
+          -- oldest younger region that holds records on the port. It counts
+          -- them from its own loads, which the model reads off the records.
+          if resp[p].cause = NO_RECORD & l.region = core_oldest then
+            flagged := false;
+            for n : region_t do
+              younger := (core_oldest + n) % REGIONS;
+              if !flagged & n > 0 & n < core_open then
+                if exists x : record_t do record_held(p, x) & rec[p][x].region = younger end then
+                  flagged := true;
+                  must_rollback[younger] := true;
+                end;
+              end;
+            end;
           end;
         else
           undefine l;
@@ -1103,7 +1244,13 @@ begin
     n_resp[p].valid := false;
     if sel[p].valid then
       alias l : load[sel[p].load] do
-      if !sel[p].have then
+      if !sel[p].has_record then
+        outcome := REPLAY;
+        cause := NO_RECORD;
+      elsif sel[p].far then
+        outcome := REPLAY;
+        cause := TOO_FAR;
+      elsif !sel[p].have then
         outcome := CACHE;
       elsif !sel[p].covered then
         outcome := REPLAY;
@@ -1123,7 +1270,9 @@ begin
         assert outcome = l.expect_outcome "load outcome differs from its meaning at acceptance";
         if outcome = REPLAY then
           assert cause = l.expect_cause "replay cause differs from its meaning at acceptance";
-          assert sel[p].own = l.expect_own "own-region bit differs from its meaning at acceptance";
+          if cause != NO_RECORD & cause != TOO_FAR then
+            assert sel[p].own = l.expect_own "own-region bit differs from its meaning at acceptance";
+          end;
         end;
         if outcome = FORWARDED then
           assert !isundefined(sel[p].data) "data memory read before it was written";
@@ -1137,8 +1286,22 @@ begin
         n_resp[p].outcome := outcome;
         if outcome = REPLAY then
           n_resp[p].cause := cause;
-          n_resp[p].own := sel[p].own;
-          release_record(p, sel[p].index);
+          n_resp[p].own := cause != NO_RECORD & cause != TOO_FAR & sel[p].own;
+          if sel[p].has_record then
+            reserve_record(p, sel[p].index);
+            reserved_now[p] := true;
+            if FAULT = FAULT_RESERVE_SEEN & take[p] & !record_found[p] then
+              if load[who[p]].state = IDLE then
+                r := start_newest;
+              else
+                r := load[who[p]].region;
+              end;
+              if r = l.region then
+                record_found[p] := true;
+                record_index[p] := sel[p].index;
+              end;
+            end;
+          end;
         end;
       end;
       endalias;
@@ -1164,7 +1327,13 @@ begin
         end;
         n_sel[p].valid := true;
         n_sel[p].load := cmp[p].load;
-        n_sel[p].index := cmp[p].index;
+        n_sel[p].has_record := cmp[p].has_record;
+        if cmp[p].has_record then
+          n_sel[p].index := cmp[p].index;
+        else
+          undefine n_sel[p].index;
+        end;
+        n_sel[p].far := cmp[p].far;
         n_sel[p].have := have;
         if have then
           n_sel[p].covered := cmp[p].covered[best];
@@ -1183,9 +1352,11 @@ begin
           else
             n_sel[p].tag := tag_mem[best];
           end;
-          if rec[p][cmp[p].index].valid then
-            rec[p][cmp[p].index].read := READ_VERSION;
-            rec[p][cmp[p].index].dist := (l.pos + SLOTS - best - 1) % SLOTS + 1;
+          if cmp[p].has_record then
+            if rec[p][cmp[p].index].valid then
+              rec[p][cmp[p].index].read := READ_VERSION;
+              rec[p][cmp[p].index].dist := (l.pos + SLOTS - best - 1) % SLOTS + 1;
+            end;
           end;
         else
           undefine n_sel[p].covered;
@@ -1193,8 +1364,10 @@ begin
           undefine n_sel[p].own;
           undefine n_sel[p].data;
           undefine n_sel[p].tag;
-          if rec[p][cmp[p].index].valid then
-            rec[p][cmp[p].index].read := READ_CACHE;
+          if cmp[p].has_record then
+            if rec[p][cmp[p].index].valid then
+              rec[p][cmp[p].index].read := READ_CACHE;
+            end;
           end;
         end;
       end;
@@ -1209,13 +1382,20 @@ begin
       if !kill[l.region] then
         n_cmp[p].valid := true;
         n_cmp[p].load := req[p].load;
-        n_cmp[p].index := req[p].index;
+        n_cmp[p].has_record := req[p].has_record;
+        if req[p].has_record then
+          n_cmp[p].index := req[p].index;
+        else
+          undefine n_cmp[p].index;
+        end;
+        too_far := diff(l.pos, head) > SLOTS;
+        n_cmp[p].far := too_far & FAULT != FAULT_NO_FAR;
         for k : slot_t do
           n_cmp[p].match[k] := false;
           n_cmp[p].covered[k] := false;
           n_cmp[p].present[k] := false;
           n_cmp[p].own[k] := false;
-          if slot[k].held then
+          if slot[k].held & !too_far then
             if slot[k].addr then
               if diff(slot[k].seq, head) < diff(l.pos, head) then
                 n_cmp[p].match[k] := true;
@@ -1230,45 +1410,47 @@ begin
           end;
         end;
 
-        assert !rec[p][req[p].index].valid "record allocated twice";
-        assert core_is_open(l.region) "record allocated for a region that is not open";
-        rec[p][req[p].index].valid := true;
-        rec[p][req[p].index].pos := l.pos;
-        rec[p][req[p].index].region := l.region;
-        rec[p][req[p].index].read := READ_UNKNOWN;
-        undefine rec[p][req[p].index].dist;
-        rec[p][req[p].index].stale := l.stale;
-        undefine rec[p][req[p].index].spec_dist;
-        switch l.expect_outcome
-        case CACHE:
-          rec[p][req[p].index].spec_read := READ_CACHE;
-        case FORWARDED:
-          rec[p][req[p].index].spec_read := READ_VERSION;
-          rec[p][req[p].index].spec_dist := diff(l.pos, l.expect_source);
-        else
-          rec[p][req[p].index].spec_read := READ_NONE;
-        endswitch;
-        recovery[p][req[p].index] := false;
-        write_req[p] := true;
-        write_index[p] := req[p].index;
+        if req[p].has_record then
+          alias x : rec[p][req[p].index] do
+          assert !x.valid "record allocated twice";
+          assert !(x.reserved & x.region != l.region) "record reserved for another region taken";
+          assert core_is_open(l.region) "record allocated for a region that is not open";
+          x.valid := true;
+          x.reserved := false;
+          x.pos := l.pos;
+          x.region := l.region;
+          x.read := READ_UNKNOWN;
+          undefine x.dist;
+          x.stale := l.stale;
+          undefine x.spec_dist;
+          switch l.expect_outcome
+          case CACHE:
+            x.spec_read := READ_CACHE;
+          case FORWARDED:
+            x.spec_read := READ_VERSION;
+            x.spec_dist := diff(l.pos, l.expect_source);
+          else
+            x.spec_read := READ_NONE;
+          endswitch;
+          endalias;
+          recovery[p][req[p].index] := false;
+          write_req[p] := true;
+          write_index[p] := req[p].index;
+        end;
       end;
       endalias;
     end;
 
-    -- cycle 0: request register and the record it will take
+    -- cycle 0: request register with the record found at the start of the cycle
     undefine n_req[p];
     n_req[p].valid := false;
     if take[p] then
-      found := false;
-      for x : record_t do
-        if !found & !rec[p][x].valid & !(req[p].valid & req[p].index = x) then
-          found := true;
-          n_req[p].index := x;
-        end;
-      end;
-      assert found "load accepted without a free record";
       n_req[p].valid := true;
       n_req[p].load := who[p];
+      n_req[p].has_record := record_found[p];
+      if record_found[p] then
+        n_req[p].index := record_index[p];
+      end;
     end;
   end;
 
@@ -1454,9 +1636,10 @@ begin
     end;
     for p : port_t do
       for x : record_t do
-        if rec[p][x].valid then
+        if record_held(p, x) then
           if rec[p][x].region = retired then
-            release_record(p, x);
+            reserved_freed := reserved_freed | rec[p][x].reserved;
+            free_record(p, x);
           end;
         end;
       end;
@@ -1502,9 +1685,10 @@ begin
     end;
     for p : port_t do
       for x : record_t do
-        if rec[p][x].valid then
+        if record_held(p, x) then
           if kill[rec[p][x].region] then
-            release_record(p, x);
+            reserved_freed := reserved_freed | rec[p][x].reserved;
+            free_record(p, x);
           end;
         end;
       end;
@@ -1533,6 +1717,7 @@ begin
     core_next := victim_first;
     core_open := ring_pos(victim, core_oldest);
     rg_open := core_open;
+    hoist_left := 0;
   end;
 
   -- REGION CONTROL: OPEN, RAISE RETIRE
@@ -1552,7 +1737,7 @@ begin
     if take[p] then
       alias l : load[who[p]] do
       if l.state = IDLE then
-        l.pos := start_next;
+        l.pos := (start_next + hoist[p]) % SEQS;
         l.region := start_newest;
         l.own := false;
         l.port := p;
@@ -1569,6 +1754,8 @@ begin
         load[who[p]].state := IDLE;
         undefine n_req[p];
         n_req[p].valid := false;
+      elsif hoist[p] > hoist_left then
+        hoist_left := hoist[p];
       end;
     end;
   end;
@@ -1576,6 +1763,9 @@ begin
   -- CORE: ONE STORE NUMBER A CYCLE
   if core_open > 0 & !(retire_valid & core_open = 1) & diff(core_next, st_free_seq()) < SLOTS & stores_left > 0 then
     stores_left := stores_left - 1;
+    if hoist_left > 0 then
+      hoist_left := hoist_left - 1;
+    end;
     alias c : core_store[slot_of(core_next)] do
     assert !c.live "store number allocated twice";
     c.live := true;
@@ -1598,7 +1788,7 @@ begin
   -- WHAT EACH NEW LOAD MEANS
   for p : port_t do
     if take[p] & n_req[p].valid then
-      expect_load(who[p], old_lag);
+      expect_load(who[p], old_lag, record_expected[p]);
     end;
   end;
 
@@ -1620,6 +1810,14 @@ begin
   cover "load in the cycle its store is freed reads the cache" hold_freed & exists p : port_t do take[p] & n_req[p].valid & load[who[p]].expect_outcome = CACHE end;   -- commit nolag
   cover "slot reused under a new sequence number" reuse;   -- commit nolag
   cover "half for a slot that a load reads in this cycle under its old number" reuse_read;   -- nolag
+  cover "load takes a record reserved for its region" took_reserved;   -- ports recovery records
+  cover "replay keeps its record in the cycle a load of its region is accepted" exists p : port_t do reserved_now[p] & take[p] & n_req[p].valid & !record_found[p] & load[who[p]].region = load[sel[p].load].region end;   -- records
+  cover "load without a record" exists p : port_t do take[p] & n_req[p].valid & !record_found[p] end;   -- records
+  cover "no record for a load of the oldest region" exists p : port_t do take[p] & n_req[p].valid & !record_found[p] & load[who[p]].region = core_oldest & core_open > 1 end;   -- records
+  cover "reserved record freed by retire or rollback" reserved_freed;   -- records
+  cover "load too far" exists p : port_t do take[p] & n_req[p].valid & load[who[p]].expect_outcome = REPLAY & load[who[p]].expect_cause = TOO_FAR end;   -- far
+  cover "load within reach only through a store freed in its cycle" exists p : port_t do take[p] & n_req[p].valid & diff(load[who[p]].pos, old_head) > SLOTS & diff(load[who[p]].pos, head) <= SLOTS end;   -- far
+  cover "hoisted load forwarded" exists p : port_t do take[p] & n_req[p].valid & hoist[p] > 0 & load[who[p]].expect_outcome = FORWARDED end;   -- far
 
   -- what the registered retire ready needs from the registers of this cycle
   for x : region_t do
@@ -1682,7 +1880,7 @@ begin
 
   -- READY REGISTERS
   for p : port_t do
-    ld_ready[p] := buffer_count(p) = 0 & free_records(p) >= (req[p].valid ? 2 : 1);
+    ld_ready[p] := buffer_count(p) = 0;
   end;
   ready_ok := valid_at_start & retire_valid & !retire_now & !rollback_now & core_open > 0;
   if ready_ok then
@@ -1727,7 +1925,7 @@ invariant "held slots lie in the window"
 
 invariant "record positions stay within the window"
   forall p : port_t do forall x : record_t do
-    rec[p][x].valid -> diff(rec[p][x].pos, head) <= SLOTS
+    (rec[p][x].valid & rec[p][x].spec_read != READ_NONE) -> diff(rec[p][x].pos, head) <= SLOTS
   end end;
 
 invariant "core and block agree on the regions"
