@@ -60,22 +60,21 @@ the guard failed where the model does not look::
     ERROR cycle 537: transfer in core reset (ld 00 st 01 open 0 retire 0 rollback 0 lw 0)
     ERROR cycle 412: AXI transfer in configuration reset (aw 0 w 0 ar 1)
 
-Listed miss T4
---------------
+Fault T4
+--------
 
 On the frozen RTL the guard found one fault. The store check's report register is reset
-synchronously, but unlike the response and line-write valids its output is not gated by the reset.
-A report due in the first cycle of core reset is therefore still valid::
+synchronously, but unlike the response and line-write valids its output was not gated by the reset.
+A report due in the first cycle of core reset was therefore still valid::
 
     LISTED MISS cycle 1682: inversion report valid in the first cycle of core reset (design review T4)
     core reset after cycle t+1 of a report hit in t: report and ld1 response due in the first cycle in reset, ...: listed miss T4
 
-The random traffic before the 12-cycle reset meets it once too (cycle 537). The RTL is frozen, so
-the fault stands as T4 in the design review. The bench counts exactly this case as a listed miss,
-printed in the run's log and at its end, and fails on any other output valid in reset. It also
-fails once the case no longer shows in the directed reset, so the listing cannot outlive a fix.
-The run still ends in BENCH PASS. A failing run would also fail the mutants check, which needs
-every run to pass without a mutant.
+The random traffic before the 12-cycle reset met it once too (cycle 537). The bench first counted
+this case as a listed miss that left the run passing. That hid a failing test, so we took the
+failing test as the reason for an RTL change after the freeze: at 57bf76d the report valid is gated
+by the core reset as the others are, and the bench fails any output valid in reset, this one
+included. ``make bench`` on 57bf76d passes all twelve runs.
 
 Results
 -------
@@ -88,7 +87,7 @@ Results
      - After
    * - bench runs passing
      - 12 of 12
-     - 12 of 12, ``test=core_reset`` with listed miss T4
+     - 12 of 12 with T4 as a listed miss on the frozen RTL; 12 of 12 at 57bf76d, T4 fixed
    * - cases of ``test=review`` passing
      - 17 of 17
      - 17 of 17
