@@ -105,10 +105,10 @@ report_cell_kinds final
 report_port_buffers final
 
 # ELECTRICAL
-# Slew, load and fanout on the extracted database, over both corners. A miss
-# is reported here and left to the ECO stage.
+# Slew and load on the extracted database, over both corners. A miss is
+# reported here and left to the ECO stage. Neither Liberty nor the SDC limits
+# fanout, and the fanout count crashes the timer (signal 11), so it is left out.
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $report_dir/6_electrical.rpt
-puts [format "ELECTRICAL final slew %d capacitance %d fanout %d violations, pins in %s" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
-  $report_dir/6_electrical.rpt]
+puts [format "ELECTRICAL final slew %d capacitance %d violations, pins in %s" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $report_dir/6_electrical.rpt]
 puts "RUNTIME final [expr {[clock seconds] - $start}] s"
