@@ -1,4 +1,4 @@
-# CLOCK TREE, ROUTING, FILL, GDS AND VIEWS
+# CLOCK TREE, ROUTING, FILL, GDS
 ROUTE_DIR ?= $(BUILD)/pnr
 ROUTE_REPORTS ?= $(BUILD)/pnr_late
 VIEWS_DIR ?= $(BUILD)/views
@@ -38,7 +38,7 @@ define route_stage
 	mv $(ROUTE_REPORTS)/$(1).inputs $(ROUTE_REPORTS)/$(1).sha1
 endef
 
-.PHONY: cts route route-global route-fix final views eco check-m7 check-m7-selftest
+.PHONY: cts route route-global route-fix final eco check-m7 check-m7-selftest
 
 cts: kit | $(ROUTE_UPSTREAM)
 	@test -n "$(ROUTE_PLACED)" || { echo "cts: no placed database 3_place*.odb in $(ROUTE_DIR)"; exit 1; }
@@ -62,18 +62,6 @@ route-fix: kit | $(ROUTE_FIX_UPSTREAM)
 final: route-fix
 	$(call route_stage,final,flow/pnr/finish.tcl,$(ROUTE_DIR)/5_2_route.odb,\
 		$(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.def $(ROUTE_DIR)/6_final.gds,)
-
-# VIEWS
-# One session a corner. The slow one also writes the GDS, LEF, netlist, SDC and pin order.
-VIEW_INPUTS = $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.gds $(ROUTE_DIR)/midships_stb.pin_order
-views: final
-	$(call route_stage,views-slow,flow/pnr/views.tcl,$(VIEW_INPUTS),\
-		$(addprefix $(VIEWS_DIR)/midships_stb,_slow.lib .slow.spef .lef .v .func.sdc .shift.sdc .gds .pin_order),VIEW_CORNER=slow)
-	$(call route_stage,views-typical,flow/pnr/views.tcl,$(VIEW_INPUTS),\
-		$(addprefix $(VIEWS_DIR)/midships_stb,_typical.lib .typical.spef),VIEW_CORNER=typical)
-	$(call route_stage,views-fast,flow/pnr/views.tcl,$(VIEW_INPUTS),\
-		$(addprefix $(VIEWS_DIR)/midships_stb,_fast.lib .fast.spef),VIEW_CORNER=fast)
-	@ls -l $(VIEWS_DIR)
 
 # ECO
 # ECO_FIXES may name a file of fixes in place of the list in flow/pnr/eco.tcl.

@@ -4,7 +4,7 @@
 # failed or not, and the summary counts them.
 SIGNOFF_DIR := $(BUILD)/signoff_run
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := flow command cells m7 floorplan scan xprop selftests
+SIGNOFF_STEPS := flow command views cells m7 floorplan scan xprop selftests
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
@@ -30,6 +30,9 @@ signoff-flow:
 signoff-command:
 	signoff run signoff/midships_stb.toml --out $(SIGNOFF_OUT) | tee $(SIGNOFF_DIR)/command.out
 	grep -q 'SIGNOFF PASS' $(SIGNOFF_DIR)/command.out
+
+signoff-views:
+	$(MAKE) --no-print-directory check-lef check-lef-selftest check-liberty check-liberty-selftest
 
 signoff-cells:
 	$(MAKE) --no-print-directory check-kit CHECK_KIT_DESIGN=$(ROUTE_DIR)/6_final.odb
