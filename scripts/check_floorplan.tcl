@@ -394,7 +394,43 @@ check scan {
 
 # CHAINS
 # Before stitching every shift input hangs on one tie net, so the count and
-# balance are judged only once that net is gone.
+# balance are judged only once that net is gone. A link may pass through port
+# and hold buffers, so each step searches the buffers below a net for the next
+# shift input or the chain's scan_out port.
+proc chain_next {net chain} {
+  set queue [list $net]
+  set visited {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {[dict exists $visited $current]} {
+      continue
+    }
+    dict set visited $current 1
+    foreach term [$current getITerms] {
+      set pin [[$term getMTerm] getName]
+      set master [[[$term getInst] getMaster] getName]
+      if {($pin eq "SI" && [regexp {^SDF} $master]) || ($pin eq "D" && [regexp {^DLL} $master])} {
+        return [list cell $term]
+      }
+    }
+    foreach out [$current getBTerms] {
+      if {[plain_name [$out getName]] eq "scan_out\[$chain\]"} {
+        return [list end {}]
+      }
+    }
+    foreach term [$current getITerms] {
+      if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+        foreach output [[$term getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
 check chains {
   set problems {}
   set tie [$block findNet scan_shift_low]
@@ -414,36 +450,17 @@ check chains {
       set length 0
       set ended 0
       for {set step 0} {$step < 100000} {incr step} {
-        set next {}
-        foreach term [$net getITerms] {
-          set pin [[$term getMTerm] getName]
-          set master [[[$term getInst] getMaster] getName]
-          if {($pin eq "SI" && [regexp {^SDF} $master]) || ($pin eq "D" && [regexp {^DLL} $master])
-              || ($pin eq "A" && [regexp {^BUF} $master] && [regexp {^scan_out_buffer} [[$term getInst] getName]])} {
-            set next $term
-          }
-        }
-        if {$next eq {}} {
-          foreach out [$net getBTerms] {
-            if {[plain_name [$out getName]] eq "scan_out\[$chain\]"} {
-              set ended 1
-            }
-          }
+        lassign [chain_next $net $chain] kind next
+        if {$kind ne "cell"} {
+          set ended [expr {$kind eq "end"}]
           break
         }
         set inst [$next getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^SDF} $master]} {
+        if {[regexp {^SDF} [[$inst getMaster] getName]]} {
           incr length
           set net [[$inst findITerm QN] getNet]
-        } elseif {[regexp {^DLL} $master]} {
-          set net [[$inst findITerm Q] getNet]
         } else {
-          foreach term [$inst getITerms] {
-            if {[$term isOutputSignal]} {
-              set net [$term getNet]
-            }
-          }
+          set net [[$inst findITerm Q] getNet]
         }
         if {$net eq "NULL"} {
           break

@@ -7,6 +7,7 @@ read_physical
 read_timing
 read_db $build_dir/5_route.odb
 set block [ord::get_db_block]
+set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # MARKERS LEFT BY THE ROUTER
@@ -25,6 +26,81 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 puts "ROUTE-FIX [llength $markers] markers in 5_route_drc.rpt"
+
+# TIE CELLS
+# TIEHIx1 of the R flavour breaks LIG.LISD.S.7 and V0.S.1 inside its own
+# layout (the kit's DRC deck on the cell alone), and the L flavour, of the
+# same footprint and pins, is clean. The swap needs no new routing.
+set tie_high [find_master {^TIEHIx1_ASAP7_75t_L$}]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TIEHIx1_ASAP7_75t_R"} {
+    $inst swapMaster $tie_high
+    incr swapped
+  }
+}
+puts "ROUTE-FIX $swapped TIEHIx1 cells swapped to the L flavour"
+
+# ELECTRICAL REPAIR
+# Cells added by the hold repair at global route are never checked for slew,
+# and routed wires come out longer than their estimate, so the first closure
+# database kept two pins 1.4 ps over the slew limit. Slew and load are repaired
+# here on extracted parasitics, new cells are placed with the others locked,
+# and the nets of every changed cell are routed again below.
+set spef $report_dir/5_2_route_before.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts [format "ROUTE-FIX before repair: slew %d, capacitance %d violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+foreach corner {slow fast} {
+  puts [format "ROUTE-FIX %-4s setup %.1f hold %.1f before repair" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+
+global_route -start_incremental
+set route_fix_margin 10
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+repair_design -slew_margin $route_fix_margin -cap_margin $route_fix_margin
+
+# The first closure database held hold at the fast corner to +1.5 ps (slot
+# masks into the load selects, across two leaves), so hold is repaired to a
+# small margin on the same parasitics.
+repair_timing -hold -hold_margin 5
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before $inst] && [lindex [dict get $cells_before $inst] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before $inst]} {
+    dict set changed $inst 1
+    continue
+  }
+  lassign [dict get $cells_before $inst] master location status
+  $inst setPlacementStatus $status
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    dict set changed $inst 1
+  }
+}
+puts "ROUTE-FIX electrical and hold repair changed [dict size $changed] cells"
+foreach corner {slow fast} {
+  puts [format "ROUTE-FIX %-4s setup %.1f hold %.1f (new nets estimated)" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
 
 # CELLS BY ROW
 set rows {}
@@ -52,7 +128,6 @@ proc span_free {y x0 x1 self} {
 # abutting cells. One of the two moves along its row to the nearest place with
 # a free site on both sides, at most 40 sites away, and its nets are routed
 # again.
-global_route -start_incremental
 set site [dbu $site_width]
 set moved {}
 foreach marker $markers {
@@ -97,7 +172,7 @@ foreach marker $markers {
 
 # NETS TO ROUTE AGAIN
 set rerouted 0
-foreach inst [dict keys $moved] {
+foreach inst [dict keys [dict merge $moved $changed]] {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -111,7 +186,7 @@ foreach inst [dict keys $moved] {
 }
 check_placement
 global_route -end_incremental
-puts "ROUTE-FIX [dict size $moved] cells moved, $rerouted nets to route again"
+puts "ROUTE-FIX [dict size $moved] cells moved, [dict size $changed] changed by the repair, $rerouted nets to route again"
 
 # DETAILED ROUTE
 if {$rerouted > 0} {
