@@ -78,6 +78,10 @@ repair_design -slew_margin $route_fix_margin -cap_margin $route_fix_margin
 # masks into the load selects, across two leaves), so hold is repaired to a
 # small margin on the same parasitics.
 repair_timing -hold -hold_margin 5
+
+# On the second closure database these repairs took setup at the slow corner
+# from +3.4 to -16.6 ps on estimated wires, so setup is repaired after them.
+repair_timing -setup -repair_tns 100 -max_passes 10
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before $inst] && [lindex [dict get $cells_before $inst] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
@@ -96,7 +100,7 @@ foreach inst [$block getInsts] {
     dict set changed $inst 1
   }
 }
-puts "ROUTE-FIX electrical and hold repair changed [dict size $changed] cells"
+puts "ROUTE-FIX electrical, hold and setup repair changed [dict size $changed] cells"
 foreach corner {slow fast} {
   puts [format "ROUTE-FIX %-4s setup %.1f hold %.1f (new nets estimated)" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
