@@ -41,12 +41,16 @@ foreach inst [$block getInsts] {
 }
 puts "ROUTE-FIX $swapped TIEHIx1 cells swapped to the L flavour"
 
-# ELECTRICAL REPAIR
+# ELECTRICAL AND HOLD REPAIR
 # Cells added by the hold repair at global route are never checked for slew,
 # and routed wires come out longer than their estimate, so the first closure
-# database kept two pins 1.4 ps over the slew limit. Slew and load are repaired
-# here on extracted parasitics, new cells are placed with the others locked,
-# and the nets of every changed cell are routed again below.
+# database kept two pins 1.4 ps over the slew limit and +1.5 ps of hold at the
+# fast corner. Buffers added here would need the block routed again: the
+# router's incremental pass redid every net and stood at 779,306 violations
+# halfway. So the misses are mended on extracted parasitics by swapping cells
+# between threshold flavours of one footprint, which keeps every wire. A slow
+# pin's driver moves to a faster flavour, the launching cell of a short hold
+# path to a slower one, and a swap that costs setup is taken back.
 set spef $report_dir/5_2_route_before.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
@@ -59,52 +63,87 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-puts [format "ROUTE-FIX before repair: slew %d, capacitance %d violations" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-foreach corner {slow fast} {
-  puts [format "ROUTE-FIX %-4s setup %.1f hold %.1f before repair" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+
+proc report_fix {when} {
+  puts [format "ROUTE-FIX %s: slew %d, capacitance %d violations, setup %.1f ps slow, hold %.1f ps fast" $when \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 }
 
-global_route -start_incremental
-set route_fix_margin 10
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+proc flavour_twin {master step} {
+  set order {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+    return {}
+  }
+  set index [expr {[lsearch $order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return {}
+  }
+  set twin [[ord::get_db] findMaster $stem[lindex $order $index]]
+  if {$twin eq "NULL" || $twin eq {} || [$twin getWidth] != [$master getWidth]} {
+    return {}
+  }
+  return $twin
 }
-repair_design -slew_margin $route_fix_margin -cap_margin $route_fix_margin
 
-# The first closure database held hold at the fast corner to +1.5 ps (slot
-# masks into the load selects, across two leaves), so hold is repaired to a
-# small margin on the same parasitics.
-repair_timing -hold -hold_margin 5
+# A swap stands when setup at the slow corner stays at or above its floor.
+proc try_swap {inst step floor} {
+  set master [$inst getMaster]
+  set twin [flavour_twin $master $step]
+  if {$twin eq {}} {
+    return 0
+  }
+  $inst swapMaster $twin
+  if {[sta::worst_slack -max -corner slow] < $floor} {
+    $inst swapMaster $master
+    return 0
+  }
+  puts "ROUTE-FIX [$inst getName] [$master getName] -> [$twin getName]"
+  return 1
+}
 
-# On the second closure database these repairs took setup at the slow corner
-# from +3.4 to -16.6 ps on estimated wires, so setup is repaired after them.
-repair_timing -setup -repair_tns 100 -max_passes 10
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before $inst] && [lindex [dict get $cells_before $inst] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+report_fix "before repair"
+set setup_floor [expr {min(0.0, [sta::worst_slack -max -corner slow])}]
+set swaps 0
+
+# slow pins: the driver of each net with a pin over its limit
+report_check_types -max_slew -violators -digits 4 > $report_dir/5_2_slew_before.rpt
+set drivers {}
+set channel [open $report_dir/5_2_slew_before.rpt]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins $name]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_name [get_cells -of_objects $driver]] 1
+    }
   }
 }
-detailed_placement
-set changed {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before $inst]} {
-    dict set changed $inst 1
-    continue
+close $channel
+foreach name [dict keys $drivers] {
+  incr swaps [try_swap [$block findInst $name] 1 $setup_floor]
+}
+
+# short hold paths: the launching cell, a few rounds
+set hold_margin 3
+for {set round 0} {$round < 4 && [sta::worst_slack -min -corner fast] < $hold_margin} {incr round} {
+  set launches {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max $hold_margin] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    dict set launches [get_name [get_cells -of_objects $start]] 1
   }
-  lassign [dict get $cells_before $inst] master location status
-  $inst setPlacementStatus $status
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-    dict set changed $inst 1
+  set before $swaps
+  foreach name [dict keys $launches] {
+    incr swaps [try_swap [$block findInst $name] -1 $setup_floor]
+  }
+  if {$swaps == $before} {
+    break
   }
 }
-puts "ROUTE-FIX electrical, hold and setup repair changed [dict size $changed] cells"
-foreach corner {slow fast} {
-  puts [format "ROUTE-FIX %-4s setup %.1f hold %.1f (new nets estimated)" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-}
+report_fix "after $swaps swaps"
+report_check_types -max_slew -violators -digits 4 > $report_dir/5_2_slew_after.rpt
 
 # CELLS BY ROW
 set rows {}
@@ -132,6 +171,7 @@ proc span_free {y x0 x1 self} {
 # abutting cells. One of the two moves along its row to the nearest place with
 # a free site on both sides, at most 40 sites away, and its nets are routed
 # again.
+global_route -start_incremental
 set site [dbu $site_width]
 set moved {}
 foreach marker $markers {
@@ -176,7 +216,7 @@ foreach marker $markers {
 
 # NETS TO ROUTE AGAIN
 set rerouted 0
-foreach inst [dict keys [dict merge $moved $changed]] {
+foreach inst [dict keys $moved] {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -190,7 +230,7 @@ foreach inst [dict keys [dict merge $moved $changed]] {
 }
 check_placement
 global_route -end_incremental
-puts "ROUTE-FIX [dict size $moved] cells moved, [dict size $changed] changed by the repair, $rerouted nets to route again"
+puts "ROUTE-FIX [dict size $moved] cells moved, $rerouted nets to route again"
 
 # DETAILED ROUTE
 if {$rerouted > 0} {
