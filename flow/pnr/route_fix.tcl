@@ -114,13 +114,13 @@ while {[gets $channel line] >= 0} {
   if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
     set pin [get_pins $name]
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_name [get_cells -of_objects $driver]] 1
+      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
     }
   }
 }
 close $channel
-foreach name [dict keys $drivers] {
-  incr swaps [try_swap [$block findInst $name] 1 $setup_floor]
+foreach inst [dict keys $drivers] {
+  incr swaps [try_swap $inst 1 $setup_floor]
 }
 
 # short hold paths: the launching cell, a few rounds
@@ -132,11 +132,11 @@ for {set round 0} {$round < 4 && [sta::worst_slack -min -corner fast] < $hold_ma
     if {[get_property $start is_port]} {
       continue
     }
-    dict set launches [get_name [get_cells -of_objects $start]] 1
+    dict set launches [sta::sta_to_db_inst [get_cells -of_objects $start]] 1
   }
   set before $swaps
-  foreach name [dict keys $launches] {
-    incr swaps [try_swap [$block findInst $name] -1 $setup_floor]
+  foreach inst [dict keys $launches] {
+    incr swaps [try_swap $inst -1 $setup_floor]
   }
   if {$swaps == $before} {
     break
