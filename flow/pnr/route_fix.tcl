@@ -123,25 +123,46 @@ foreach inst [dict keys $drivers] {
   incr swaps [try_swap $inst 1 $setup_floor]
 }
 
-# short hold paths: the launching cell, a few rounds
-set hold_margin 3
-for {set round 0} {$round < 4 && [sta::worst_slack -min -corner fast] < $hold_margin} {incr round} {
-  set launches {}
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max $hold_margin] {
-    set start [get_property $path startpoint]
-    if {[get_property $start is_port]} {
-      continue
-    }
-    dict set launches [sta::sta_to_db_inst [get_cells -of_objects $start]] 1
+# short hold paths: the launching cell slower, or else a swap of the capturing
+# flop that raises the worst hold, a few rounds
+proc try_hold_swap {inst step floor} {
+  set master [$inst getMaster]
+  set twin [flavour_twin $master $step]
+  if {$twin eq {}} {
+    return 0
   }
+  set hold [sta::worst_slack -min -corner fast]
+  $inst swapMaster $twin
+  if {[sta::worst_slack -max -corner slow] < $floor || [sta::worst_slack -min -corner fast] <= $hold} {
+    $inst swapMaster $master
+    return 0
+  }
+  puts "ROUTE-FIX [$inst getName] [$master getName] -> [$twin getName]"
+  return 1
+}
+
+set hold_margin 3
+for {set round 0} {$round < 6 && [sta::worst_slack -min -corner fast] < $hold_margin} {incr round} {
   set before $swaps
-  foreach inst [dict keys $launches] {
-    incr swaps [try_swap $inst -1 $setup_floor]
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max $hold_margin] {
+    set launch_pin [get_property $path startpoint]
+    if {![get_property $launch_pin is_port]} {
+      incr swaps [try_swap [sta::sta_to_db_inst [get_cells -of_objects $launch_pin]] -1 $setup_floor]
+    }
+  }
+  if {$swaps == $before} {
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 -slack_max 0] {
+      set capture [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+      foreach step {-1 1} {
+        incr swaps [try_hold_swap $capture $step $setup_floor]
+      }
+    }
   }
   if {$swaps == $before} {
     break
   }
 }
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 report_fix "after $swaps swaps"
 report_check_types -max_slew -violators -digits 4 > $report_dir/5_2_slew_after.rpt
 
