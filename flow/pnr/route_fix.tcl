@@ -143,18 +143,26 @@ proc try_hold_swap {inst step floor} {
 
 set hold_margin 3
 for {set round 0} {$round < 6 && [sta::worst_slack -min -corner fast] < $hold_margin} {incr round} {
+  # Paths go stale with the first swap, so their cells are listed first.
   set before $swaps
+  set launches {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max $hold_margin] {
     set launch_pin [get_property $path startpoint]
     if {![get_property $launch_pin is_port]} {
-      incr swaps [try_swap [sta::sta_to_db_inst [get_cells -of_objects $launch_pin]] -1 $setup_floor]
+      dict set launches [sta::sta_to_db_inst [get_cells -of_objects $launch_pin]] 1
     }
   }
+  foreach inst [dict keys $launches] {
+    incr swaps [try_swap $inst -1 $setup_floor]
+  }
   if {$swaps == $before} {
+    set captures {}
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 -slack_max 0] {
-      set capture [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+      dict set captures [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+    foreach inst [dict keys $captures] {
       foreach step {-1 1} {
-        incr swaps [try_hold_swap $capture $step $setup_floor]
+        incr swaps [try_hold_swap $inst $step $setup_floor]
       }
     }
   }
