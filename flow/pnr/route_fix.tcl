@@ -124,7 +124,7 @@ foreach inst [dict keys $drivers] {
 }
 
 # short hold paths: the launching cell slower, or else a swap of the capturing
-# flop that raises the worst hold, a few rounds
+# flop or of its clock buffer that raises the worst hold, a few rounds
 proc try_hold_swap {inst step floor} {
   set master [$inst getMaster]
   set twin [flavour_twin $master $step]
@@ -160,9 +160,18 @@ for {set round 0} {$round < 6 && [sta::worst_slack -min -corner fast] < $hold_ma
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 -slack_max 0] {
       dict set captures [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] 1
     }
+    # the capturing flop, then the buffer that drives its clock pin, faster
     foreach inst [dict keys $captures] {
       foreach step {-1 1} {
         incr swaps [try_hold_swap $inst $step $setup_floor]
+      }
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        foreach term [[$clock_pin getNet] getITerms] {
+          if {[$term isOutputSignal]} {
+            incr swaps [try_hold_swap [$term getInst] 1 $setup_floor]
+          }
+        }
       }
     }
   }
