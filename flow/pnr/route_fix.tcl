@@ -51,9 +51,18 @@ puts "ROUTE-FIX $swapped TIEHIx1 cells swapped to the L flavour"
 # between threshold flavours of one footprint, which keeps every wire. A slow
 # pin's driver moves to a faster flavour, the launching cell of a short hold
 # path to a slower one, and a swap that costs setup is taken back.
+#
+# Extraction drops the router's patches from the database it runs in, and the
+# first database written after it here broke V1.M2.EN.2 16,523 times, so the
+# routed database is extracted in a session of its own.
 set spef $report_dir/5_2_route_before.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+set channel [open $report_dir/5_2_extract.tcl w]
+puts $channel "source [file join $pnr_dir setup.tcl]"
+puts $channel "read_db [file join $build_dir 5_route.odb]"
+puts $channel "extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]"
+puts $channel "write_spef $spef"
+close $channel
+exec openroad -no_splash -exit $report_dir/5_2_extract.tcl > $report_dir/5_2_extract.log 2>@1
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
