@@ -8,12 +8,32 @@ faces the cache on the east edge, the AXI4-Lite slave, clocks and resets sit on 
 scan on the south edge. What the ports do is specified in the interface specification
 (doc/interface.rst). These notes give what the chip needs to place, clock, power and time the block.
 
-The block is not signed off yet (see Known limits). Every figure below comes from one routed
-database, that of the first sign-off run (``make signoff`` from a clean checkout of de37fab, resumed
-at e358eb7, runs/signoff_first.rst). Some are that run's own, and the others come from the hand-off
-views built again from that database with the present flow (runs/views_liberty.rst). A new routed
-database is being built, and its figures will replace these once its views are checked. The macros
-have typical-only views, so every timing and power figure is an estimate.
+The block is not signed off (see Known limits). Release 1.0 comes from the database of the second
+closure run (runs/closure_second.rst), whose sign-off figures are in the table below. Most other
+figures in these notes were taken on the database of the first sign-off run (de37fab, resumed at
+e358eb7, runs/signoff_first.rst and runs/views_liberty.rst), which has the same floorplan, pins,
+grid plan and scan chains; they are marked as such where they differ. The macros have typical-only
+views, so every timing and power figure is an estimate.
+
+.. list-table:: Release database, sign-off run with --record
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, func SS / TT / FF
+     - +2.5 / +172.6 / +255.3 ps
+   * - hold, func SS / TT / FF
+     - +26.2 / +14.2 / +1.3 ps
+   * - core_clk insertion at the registers, SS / TT / FF (mean)
+     - 342.8 / 257.5 / 211.3 ps
+   * - cfg_clk insertion at the registers, SS / TT / FF (mean)
+     - 340.6 / 252.7 / 200.8 ps
+   * - power on the workload, TT
+     - 60.6 mW, of which 43.2 mW in the macros
+   * - static IR drop
+     - 1.59% on VDD, 1.87% on VSS
+   * - supply straps in the LEF
+     - VDD and VSS each on 5 M8 and 10 M9 straps; the M9 straps run to the die edge
 
 Pins
 ----
@@ -331,11 +351,9 @@ Known limits
   every timing and power figure that passes through them is an estimate.
 - The kit's technology LEF has no antenna rules. The router reported no antenna violation, which
   proves nothing, and the LEF carries no antenna data for the pins.
-- The block is not signed off. On the first database sign-off failed on eight M9 minimum-length
-  markers at the north core edge, clock pin slew at the typical corner (94.3 ps against 60 ps on
-  30 pins), data pin slew (10 pins over 0.32 ns) and 57 ports that meet logic without a buffer.
-  These stand in signoff/pending. An unbuffered input shows the chip its internal net, whose
-  capacitance the Liberty models give per pin.
+- The block is not signed off. On the release database sign-off failed one check: clock-pin slew
+  at the typical corner, 114.4 ps against 60 ps on 23 slot_region registers at the leaves of slot
+  field clocks. It stands in signoff/pending. Every switching port now meets a buffer at its pin.
 - The Liberty models hold one setup and one hold value per input, taken at an ideal input edge, and
   carry no clock reconvergence credit. runs/views_liberty.rst gives their error against flat
   timing at each corner.

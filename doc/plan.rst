@@ -337,7 +337,14 @@ does not load the straps' length, and a wider strap would move the first pair an
 macros, which the frozen floorplan fixes. The recovery macros' pins peaked at 11.8 mV on VSS,
 inside the budget, and stay as they are. Each stack that reaches M9 also keeps its pad inside the
 strap, since a pad over the strap's end at the north core edge left eight M9 minimum-length
-markers.
+markers. The M9 straps run to the die edge, so that the stacks of the outermost rails keep their
+pads inside a strap.
+
+With these pairs the first closure run (runs/closure_first.rst) read 1.64% on VDD and 1.76% on VSS
+at 60.6 mW, against 1.99% and 1.92% before. The worst points moved from the commit macros to the
+west rows beside the ld1 tag macro (x 10.8 um, y 33.8 um), where the rails start at the regfiles'
+halo and are fed from one side, as the plan foresaw. The second closure run read 1.59% on VDD and
+1.87% on VSS at 60.6 mW (runs/closure_second.rst).
 
 Clocking
 --------

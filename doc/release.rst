@@ -1,15 +1,16 @@
-Midships-STB release notes (draft)
-==================================
+Midships-STB release notes, release 1.0
+=======================================
 
 The release hands the routed ``midships_stb`` block to chip integration as a set of views, all
-written from one routed database (6_final.odb) by ``make views`` into build/views. The block is not
-signed off (see Open items), so the release goes out from the best routed database, and every
-timing and power figure that passes through the SRAM macros is an estimate, since their views are
-typical only. The integration notes (doc/integration.rst) tell how to use the views.
+written from one routed database (6_final.odb) by ``make views`` into build/views. That database
+is the one of the second closure run (runs/closure_second.rst), and the sign-off command ran on it
+with ``--record`` (runs/signoff.csv). Every timing and power figure that passes through the SRAM
+macros is an estimate, since their views are typical only. The integration notes
+(doc/integration.rst) tell how to use the views.
 
-This draft describes the views as built from the database of the first sign-off run (``make
-signoff`` from a clean checkout of de37fab, resumed at e358eb7). A new routed database is being
-built, and the release will be made from it once its views pass the checks below again.
+The checks below were first run on the database of the first sign-off run (de37fab, resumed at
+e358eb7), whose figures are quoted where the release database's were not taken again. The README
+gives the release database's sign-off figures.
 
 Views
 -----
@@ -83,23 +84,32 @@ How each was checked
   (typical) and +14.4 ps (fast), all on the latest output of ``ld0_resp_valid``. The figures are in
   runs/views_liberty.rst. ``make check-liberty-selftest`` shows the check failing on a model with
   one arc moved by 50 ps and on a missing model.
-- **Cell audit.** PASS on the first database: zero banned instances, SLVT 5,517 of 67,334 logic
-  instances (8.2%).
+- **Cell audit.** PASS on the release database: zero banned instances, SLVT 5,607 of 68,982 logic
+  instances (8.1%).
+- **On the release database** the LEF check passed (1,324 pins as in the pin order, VDD and VSS on
+  5 M8 and 10 M9 straps, 601 reserved tracks open, self-test 5 of 5) and the Liberty check passed
+  with worst errors of +14.3 ps (slow), +9.3 ps (typical) and +7.2 ps (fast) against 25 ps
+  (self-test 2 of 2). The views session read setup +2.5 ps and hold +26.2 ps at the slow corner,
+  the same as sign-off.
 
 Open items
 ----------
 
-- Rebuild every view from the new routed database and run ``make check-lef``, ``make
-  check-lef-selftest`` and ``make check-liberty`` on it. The figures of this draft and of the
-  integration notes (clock insertion, power, IR drop, chain lengths, the model errors) then change
-  to that database's.
-- The sign-off items of signoff/pending stay open on the first database: eight M9 minimum-length
-  markers at the north core edge, clock pin slew at the typical corner, data pin slew and
-  unbuffered ports. A full sign-off run on the new database decides them.
+- The block is not signed off. On the release database the sign-off command failed one check:
+  clock-pin slew at the typical corner, 114.4 ps against 60 ps on 23 slot_region registers, on the
+  leaves of slot field clocks whose registers the placement spread over up to 141 um of height
+  (runs/closure_second.rst, signoff/pending). Every other check passed.
+
 - The models' arcs are scalar and were taken at an ideal edge, so they miss the slew of the chip's
-  drivers. On the first database this left errors of up to 24.1 ps against a 25 ps tolerance, which
-  leaves little room on the new database.
+  drivers. On the first database this left errors of up to 24.1 ps against a 25 ps tolerance,
+  which was set after that first comparison and leaves little room.
 - write_timing_model leaves the SDC's derates out and keeps only the latest path to each output.
-  views.tcl moves every arc to flat timing to make up for both. Each shift is measured, so the step
-  stays right if a later OpenROAD changes either behaviour, but it reads the Liberty text as this
-  version writes it, and ``make check-liberty`` must be run again after a tool update.
+  views.tcl moves every arc to flat timing to make up for both. It reads the Liberty text as this
+  OpenROAD version writes it, and ``make check-liberty`` must be run again after a tool update.
+- The LEF was read only by the project's own check, never by a chip router, and that check does not
+  model end-of-line spacing around the open M7 bands.
+- The written SDC views name register pins inside the block, so they serve timing of the block
+  alone and are not a chip-level SDC.
+- The hold buffers are 6,462 of 72,050 routed cells, and about three quarters of them sit on scan
+  links. Reordering the chains after the clock tree would remove most of them and was not done.
+- The kit has no antenna rules, so the antenna check has nothing to judge.

@@ -118,3 +118,69 @@ an estimate. Records of the runs are beside this file.
      - 70,402
      - 9,684 (sign-off figure)
      - routing_first.rst, signoff_first.rst
+   * - early sign-off on the placed database, changed limits (port budget order, outline goals)
+     - a357137
+     - placement
+     - +7.0 (placement parasitics)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 59,071 (+3,060 taps)
+     - 8,222
+     - closure_first.rst (lock, placement, exceptions, constrained and sdc PASS)
+   * - first closure run: port buffers, tie cells, macro clock buffers, grid pairs
+     - b17e5b9, a357137
+     - GDS, sign-off run
+     - +6.2 (sign-off)
+     - 0
+     - +18.3 slow, +1.5 fast
+     - 0
+     - router 0; sign-off 0 judged
+     - 71,620
+     - 9,800 (sign-off figure)
+     - closure_first.rst
+   * - bench with reset guard and model scenarios, on the frozen RTL and with T4 fixed
+     - f6f5088, 57bf76d
+     - bench, mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_scenarios.rst
+   * - protocol models on the record and position rules
+     - 57bf76d
+     - ``make model``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - doc/models.rst (8 pass, 20 variants fail as expected)
+   * - hand-off views and their checks, on the first sign-off database
+     - efaee87
+     - views
+     - +13.6 (views session)
+     - 0
+     - +19.1 slow, +4.4 fast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views_liberty.rst
+   * - second closure run: T4 fix, route-fix by threshold swaps, recorded sign-off
+     - 57bf76d to 596f9bd
+     - GDS, views, sign-off run with --record
+     - +2.5 (sign-off)
+     - 0
+     - +26.2 slow, +1.3 fast
+     - 0
+     - router 0; sign-off 0 judged
+     - 72,050
+     - 9,830 (sign-off figure)
+     - closure_second.rst, signoff.csv

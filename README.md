@@ -9,54 +9,80 @@ eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
+## Release 1.0
+
+The design is not signed off: one check, clock-pin slew at the typical corner, fails and stands in
+signoff/pending with its cause. The release goes out from the best routed database.
+
+Release 1.0 is this commit. Its flow is that of 596f9bd, since the commits after it change only
+documents and records, and its database is that of the second closure run
+(runs/closure_second.rst): `make signoff` in a clean checkout of 57bf76d, brought to 596f9bd before
+its route-fix stage, whose changes touch only the stages after detailed routing. The views were
+built by `make views` in the same build. The sign-off command ran on that database with `--record`:
+
+    SIGNOFF FAIL midships_stb (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The recorded figures are in runs/signoff.csv. The project's own checks (cell audit, M7
+reservation, floorplan and scan targets, four-state reset simulation, LEF and Liberty checks, scan
+shift simulation) ran on the same build (runs/closure_second.rst). The views, how each was checked
+and the open items are in doc/release.rst, and doc/integration.rst tells the chip team how to use them. The
+macros have typical-only timing views, so every timing, power and IR figure is an estimate.
+
+The RTL froze at cdac1ec. One change followed, at 57bf76d, for a failing test: the inversion report
+valid is now low from the first cycle of core reset, as the response and line-write valids were
+(design review T4).
+
 ## Targets and results
 
-The design is not signed off. A full `signoff run` on the routed, filled GDS of the frozen RTL (from
-`make signoff` in a clean checkout of de37fab, resumed at e358eb7 after the fill fix) gave SIGNOFF
-FAIL with 24 checks passing and five failing. Four of them stand in signoff/pending with their figures
-and the fifth (structure) now passes with listed exceptions. Timing rests on typical-only macro
-views, so every timing figure is an estimate. The RTL froze at commit cdac1ec (record reservation),
-and from then on an RTL change needs a reason from a report, a review or a failing test.
+Figures are from the recorded sign-off run of release 1.0 unless a row names another run.
 
 | Target | Limit | Measured | Status | Run (commit) |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | WNS >= 0 at 1,250 ps | +13.6 ps (func SS), TNS 0 | met | signoff run, runs/signoff_first.rst (e358eb7) |
-| hold, 10 ps uncertainty | >= 0 at SS, TT, FF | +4.4 ps (FF, func and shift), +19.1 ps (SS) | met | same |
-| shift mode (100 MHz) | setup and hold >= 0 | setup +1,207 ps, hold +4.4 ps | met | same |
-| cfg_clk setup and crossings | 2,500 ps, synchronous | crossings PASS, core_clk and cfg_clk mean arrivals 8.5 ps apart (slow) | met | same, runs/routing_first.rst |
-| load request to data or replay | <= 5 cycles | 4 | met | bench, runs/bench_review_cases.rst (cdac1ec) |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | WNS >= 0 at 1,250 ps | +2.5 ps (func SS), +172.6 ps (TT), +255.3 ps (FF), TNS 0 | met | sign-off, release 1.0 |
+| hold, 10 ps uncertainty | >= 0 at SS, TT, FF | +1.3 ps (FF), +14.2 ps (TT), +26.2 ps (SS) | met | same |
+| shift mode (100 MHz) | setup and hold >= 0 | setup +1,164.6 ps, hold +1.3 ps | met | same |
+| clocks | clock-pin slew <= 60 ps at TT, port registers near the mean arrival | 114.4 ps on 23 of 11,206 pins (slot field clock leaves), port skew 31.8 ps | open (pending) | same |
+| slew, load, port buffers | Liberty limits, a buffer at every switching port | no pin over; every switching port buffered | met | same |
+| load request to data or replay | <= 5 cycles | 4 | met | bench, sign-off |
 | store address to inversion flag | <= 4 cycles | 4 | met | same |
-| sustained throughput, two loads and one store per cycle | >= 300 ops / 100 cycles | 300 | met | bench `test=workload` (cdac1ec) |
+| sustained throughput, two loads and one store per cycle | >= 300 ops / 100 cycles | 300 | met | bench `test=workload` |
+| outline, frozen | die area 21,200 to 21,240 um2, aspect 1.58 to 1.62 | 21,219.6 um2 (115.236 x 184.140 um), 1.598 | met | sign-off goals |
 | slots | 96 to 128 | 96 | set from the cell counts | runs/synthesis_field_gates.rst (83d1f8f) |
-| cells | about 50,000 placed (ceiling 100,000) | 56,491 synthesized, 57,299 placed (+3,060 taps), 70,402 routed | noted | `make signoff` (de37fab) |
-| outline, frozen | 1.6:1, long edges west and east, 48% | die 115.236 x 184.140 um (21,219.6 um2), core 113.076 x 180.900 um, 48.03% at the floorplan | met | flow/pnr/outline.tcl, doc/plan.rst (51d9fca) |
-| scan | 8 chains within 10% | 8 chains of 1,400 or 1,401 flops (0.1%), one lockup latch; shift simulation of the final netlist passes on every chain | met | `make signoff` (de37fab), runs/signoff_first.rst |
-| routing | no overflow, no DRC | overflow 0; router 0 violations; sign-off DRC 8 markers of M9.L.1 | open (pending) | runs/routing_first.rst, signoff run |
-| layers | signals M1-M7, every third M7 track free, power M8-M9 | 601 of 1,801 M7 tracks reserved, 0 shapes on them | met | `make check-m7` on 6_final.odb |
-| static IR drop | 2% per rail | 1.99% VDD, 1.92% VSS (1.5 mW a macro) | met | signoff run (e358eb7) |
-| power | reported | 59.9 mW at TT on the workload run | noted | same |
-| cell audit, routed database | zero banned, SLVT <= 25% | zero banned, SLVT 8.2% of logic instances | met | `make check-kit` on 6_final.odb |
-| clock slew | 60 ps | 94.3 ps on 30 clock pins at TT (SS and FF pass) | open (pending) | signoff run |
-| slew and port buffers | 0.32 ns, buffered ports | 10 pins over (worst 1.472 ns), 57 ports unbuffered | open (pending) | signoff run |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | met | runs/bench_review_cases.rst (f4b12af) |
-| coverage | 90% lines and branches | 100% lines, 100% branches | met | CI (296679b) |
-| protocol models (Murphi) | pass, each under 5 minutes | pass (run before the record reservation) | met for the rules they hold | `make model`, doc/models.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, clocks, electrical, record (pending), structure (fixed since) | open | runs/signoff_first.rst |
+| cells | about 50,000 placed (ceiling 100,000) | 59,374 placed (+3,060 taps), 72,050 routed (6,462 hold buffers, most of them on scan links, runs/closure_first.rst) | noted | runs/closure_second.rst |
+| scan | 8 chains within 10% | 8 chains of 1,400 or 1,401 flops, one lockup latch | met | floorplan check (`make check-floorplan`) |
+| routing | no overflow, no DRC | overflow 0; router 0; sign-off DRC 0 judged markers (18,950 in rules that stock blocks also break) | met | runs/closure_second.rst, sign-off |
+| layers | signals M1-M7, every third M7 track free, power M8-M9 | 601 of 1,801 M7 tracks reserved and free | met | `make check-m7` |
+| static IR drop | 2% per rail | 1.59% on VDD (11.1 mV at u_recovery1); 1.87% on VSS (13.1 mV at x 10.8 um, y 34.0 um) | met | sign-off |
+| power | reported | 60.6 mW at TT on the workload run (43.2 mW in the macros) | noted | sign-off |
+| cell audit, routed database | zero banned, SLVT <= 25% | zero banned, SLVT 8.1% of logic instances | met | `make check-kit` on 6_final.odb |
+| mutants | 85% all, 70% control | 29 of 30, 20 of 20 | met | sign-off and CI (57bf76d) |
+| coverage | 90% lines and branches | 100% lines (474), 100% branches (171) | met | same |
+| protocol models (Murphi) | pass, each under 5 minutes | 8 configurations pass (longest 212 s), 20 variants fail as expected | met | `make model`, doc/models.rst (57bf76d) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (clock-pin slew at TT, 114.4 ps on 23 pins), in signoff/pending | open | runs/signoff.csv, runs/closure_second.rst |
+
+Two earlier runs led here. The first full sign-off run (runs/signoff_first.rst, e358eb7) failed on
+clock slew, data slew, port buffers and eight M9 markers. The first closure run
+(runs/closure_first.rst, a357137) cleared all four but left two pins 1.4 ps over the slew limit and
+1.5 ps of hold at the fast corner, which the route-fix stage now repairs by threshold swaps.
 
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the lock comparison, the
-testbench and mutants through the sign-off command, the flow through global placement, the early
-sign-off on the placed database, the floorplan and scan check, the cell audit and the self-tests of
-the project's own checks, and closes with a line `N passed, N failed`.
+flow through global placement, the early sign-off on the placed database, the floorplan and scan
+check, the cell audit and the self-tests of the project's own checks, with the testbench, coverage
+and mutants through the sign-off command beside them, and closes with a line `N passed, N failed`.
+It took 14.6 minutes on a clean checkout of ef2dad6 while a routing run shared the machine.
 
 | Target | What it does |
 |---|---|
 | `make kit` | restricted copy of the kit's cell LEF and Liberty under build/kit |
 | `make synth` | synthesis on the restricted list (build/synth/midships_stb.v) |
-| `make place-global`, `make place` | floorplan, power grid, scan swap, global and detailed placement |
-| `make cts`, `make route-global`, `make route`, `make route-fix`, `make final` | clock tree, global and detailed route, the last markers, fill and GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order |
+| `make place-global`, `make place` | floorplan, power grid, scan swap, global and detailed placement, tie cells and port buffers |
+| `make cts`, `make route-global`, `make route` | clock tree, global route with repair, detailed route |
+| `make route-fix` | the scripted ECO on the routed database: last router markers, tie-high flavour, slew and hold repair on extracted parasitics |
+| `make final` | fill, GDS and extracted timing |
+| `make views` | hand-off views: GDS, LEF, Liberty (late and early) and SPEF per corner, netlist, SDC per mode, pin order, cell audit |
+| `make check-lef`, `make check-liberty` | the LEF against the pin order and the M7 reservation, the Liberty models against flat timing (each with a `-selftest`) |
 | `make signoff` | the whole level from the sources, the sign-off command and the project's own checks |
 | `make bench` | the testbench, every run, on the RTL |
 | `make model` | the two Murphi models (outside CI) |
@@ -64,14 +90,16 @@ the project's own checks, and closes with a line `N passed, N failed`.
 
 Tools the project needs, all installed on the machine: `signoff` (the sign-off command; only its
 SIGNOFF PASS signs the design off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, KLayout, Tcl with tcllib, and rumur for `make model`. The kit is the ASAP7 platform of
-OpenROAD-flow-scripts, read where it lies ($FLOW_HOME, $PDK_ROOT). `build/` is a scratch folder;
-every result is rebuilt from committed files.
+Verilog, KLayout, Python 3, Tcl with tcllib, and rumur for `make model`. The kit is the ASAP7
+platform of OpenROAD-flow-scripts, read where it lies ($FLOW_HOME, $PDK_ROOT). `build/` is a scratch
+folder; every result is rebuilt from committed files.
 
 ## Documents
 
-- doc/interface.rst: ports, handshakes, visibility and ordering rules, registers.
+- doc/interface.rst: ports, handshakes, visibility and ordering rules, resets, registers.
 - doc/plan.rst: units, pipelines, memories, size, floorplan, clocking and power.
-- doc/design_review.rst: faults found in the plan, their fixes and the tests that cover them.
+- doc/design_review.rst: faults found in the plan and later, their fixes and the runs that cover them.
 - doc/models.rst: the protocol models, their results and the scenarios they found.
+- doc/integration.rst: what the chip team needs to place the block.
+- doc/release.rst: the views of release 1.0, how each was checked, and the open items.
 - runs/: the runs that decided something, with a table.
