@@ -72,6 +72,159 @@ clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L 
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
   -repair_clock_nets
 detailed_placement
+
+# WIDE LEAVES
+# The builder gives each clock gate's output a tree of its own and holds those
+# leaves to no diameter. In the second closure run the slot field clocks' leaf
+# nets ran up to 146 um down columns of registers, and 23 of their clock pins
+# reached 114 ps of slew at the typical corner, against a limit of 60 ps. A leaf
+# whose registers span more than leaf_span_limit (width plus height) is cut into
+# runs along its longer side, each at most leaf_run_span long. The run nearest
+# the leaf buffer stays on it; each other run gets a buffer of the same kind at
+# its centre, driven from the leaf buffer's own input net, so every register
+# keeps the same number of buffers above it.
+set leaf_span_limit [dbu 50.0]
+set leaf_run_span [dbu 25.0]
+proc inst_centre {inst} {
+  return [centre [$inst getBBox]]
+}
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# The builder's balancing loads (clkload*) are inverters with no output net.
+# They stay on the leaf buffer.
+proc dummy_load {inst} {
+  if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+set wide_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set loads {}
+  set leaf 1
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[[$term getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$term getInst]
+    } elseif {[$master isSequential] && ![regexp {^ICG} [$master getName]] \
+                && [[$term getMTerm] getSigType] eq "CLOCK"} {
+      lappend loads $term
+    } elseif {![dummy_load [$term getInst]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq {} || [llength [$net getBTerms]] > 0 || [llength $loads] < 2
+      || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > $leaf_span_limit} {
+    lappend wide_leaves [list $net $driver $loads [expr {[$box dx] >= [$box dy] ? 0 : 1}]]
+  }
+}
+set split_buffers 0
+foreach wide $wide_leaves {
+  lassign $wide net driver loads axis
+  set parent {}
+  foreach input [$driver getITerms] {
+    if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+      set parent [$input getNet]
+    }
+  }
+  if {$parent eq {}} {
+    error "leaf buffer [$driver getName] has no input net"
+  }
+  # runs of registers along the longer side
+  set ordered [lsort -integer -index 0 [lmap term $loads {
+    list [lindex [inst_centre [$term getInst]] $axis] $term
+  }]]
+  set runs {}
+  set run {}
+  set run_start {}
+  foreach entry $ordered {
+    lassign $entry position term
+    if {$run ne {} && $position - $run_start > $leaf_run_span} {
+      lappend runs $run
+      set run {}
+    }
+    if {$run eq {}} {
+      set run_start $position
+    }
+    lappend run $term
+  }
+  lappend runs $run
+  # the run nearest the leaf buffer keeps it
+  lassign [inst_centre $driver] bx by
+  set centres {}
+  set kept 0
+  set best {}
+  foreach run $runs {
+    set sx 0
+    set sy 0
+    foreach term $run {
+      lassign [inst_centre [$term getInst]] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $run]}]
+    set cy [expr {$sy / [llength $run]}]
+    lappend centres [list $cx $cy]
+    set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set kept [expr {[llength $centres] - 1}]
+    }
+  }
+  set master [$driver getMaster]
+  foreach run $runs xy $centres index [lsearch -all $runs *] {
+    if {$index == $kept} {
+      continue
+    }
+    set name leaf_run_${split_buffers}
+    set buffer [odb::dbInst_create $block $master $name]
+    set run_net [odb::dbNet_create $block ${name}_net]
+    $run_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $run_net
+    foreach term $run {
+      $term disconnect
+      $term connect $run_net
+    }
+    lassign $xy cx cy
+    $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+}
+detailed_placement
+set widest 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] == 0} {
+    set registers 0
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {[[$term getMTerm] getIoType] ne "OUTPUT" && [$master isSequential] && ![regexp {^ICG} [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 1} {
+      set box [$net getTermBBox]
+      set widest [expr {max($widest, [$box dx] + [$box dy])}]
+    }
+  }
+}
+puts [format "CTS %d wide leaves split, %d buffers added, widest leaf now %.1f um (width plus height)" \
+  [llength $wide_leaves] $split_buffers [um $widest]]
 estimate_parasitics -placement
 
 # Nets below a clock port, reached through buffers and inverters only, that
@@ -103,10 +256,6 @@ proc free_leaf_nets {port} {
     }
   }
   return $leaves
-}
-
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Each macro gets a clock buffer of its own beside its clock pins, driven from

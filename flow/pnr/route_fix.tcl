@@ -132,6 +132,70 @@ foreach inst [dict keys $drivers] {
   incr swaps [try_swap $inst 1 $setup_floor]
 }
 
+# long setup paths: below setup_margin at the slow corner, the cells that
+# drive each of the worst paths move to a faster flavour, one at a time. A swap
+# stands when it raises the slack at that path's endpoint, leaves the worst
+# setup no lower, and keeps hold at the fast corner at or above its floor. The
+# second closure run ended at +2.5 ps of setup at SS in sign-off, so a run whose
+# extracted slack lands a few picoseconds lower would otherwise stay open.
+set setup_margin 5.0
+proc endpoint_slack {pin} {
+  return [get_property $pin slack_max]
+}
+proc setup_swaps {margin} {
+  set hold_floor [expr {min(3.0, [sta::worst_slack -min -corner fast])}]
+  set swapped 0
+  for {set round 0} {$round < 3 && [sta::worst_slack -max -corner slow] < $margin} {incr round} {
+    set before $swapped
+    # Paths go stale with the first swap, so their cells are listed first.
+    set paths {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
+      }
+      lappend paths [list [get_full_name [get_property $path endpoint]] [lreverse $cells]]
+    }
+    foreach entry $paths {
+      lassign $entry endpoint cells
+      set pin [get_pins $endpoint]
+      foreach inst $cells {
+        if {[endpoint_slack $pin] >= $margin} {
+          break
+        }
+        set master [$inst getMaster]
+        set twin [flavour_twin $master 1]
+        if {$twin eq {}} {
+          continue
+        }
+        set slack [endpoint_slack $pin]
+        set worst [sta::worst_slack -max -corner slow]
+        $inst swapMaster $twin
+        if {[endpoint_slack $pin] <= $slack || [sta::worst_slack -max -corner slow] < $worst
+            || [sta::worst_slack -min -corner fast] < $hold_floor} {
+          $inst swapMaster $master
+          continue
+        }
+        puts "ROUTE-FIX [$inst getName] [$master getName] -> [$twin getName] for $endpoint"
+        incr swapped
+      }
+    }
+    if {$swapped == $before} {
+      break
+    }
+  }
+  report_fix "after $swapped setup swaps"
+  return $swapped
+}
+incr swaps [setup_swaps $setup_margin]
+# Hold swaps below may spend setup down to 1 ps, as the flow's slack at the
+# slow corner read 0.4 ps above sign-off's at SS in the second closure run.
+set setup_floor [expr {min(1.0, [sta::worst_slack -max -corner slow])}]
+
 # short hold paths: the launching cell slower, or else a swap of the capturing
 # flop or of its clock buffer that raises the worst hold, a few rounds
 proc try_hold_swap {inst step floor} {
@@ -188,6 +252,8 @@ for {set round 0} {$round < 6 && [sta::worst_slack -min -corner fast] < $hold_ma
     break
   }
 }
+# setup again, with hold held at its new worst
+incr swaps [setup_swaps $setup_margin]
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 report_fix "after $swaps swaps"
 report_check_types -max_slew -violators -digits 4 > $report_dir/5_2_slew_after.rpt
