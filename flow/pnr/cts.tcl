@@ -83,6 +83,34 @@ detailed_placement
 # the leaf buffer stays on it; each other run gets a buffer of the same kind at
 # its centre, driven from the leaf buffer's own input net, so every register
 # keeps the same number of buffers above it.
+# the net on a buffer's input, or {} if none
+proc input_net {inst} {
+  set net {}
+  foreach input [$inst getITerms] {
+    if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+      set net [$input getNet]
+    }
+  }
+  return $net
+}
+
+# A clock buffer NAME of MASTER, driven from PARENT, that drives TERMS on a
+# clock net NAME_net of its own.
+proc clock_buffer {master name parent terms} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach term $terms {
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+    $term connect $net
+  }
+  return $buffer
+}
+
 set leaf_span_limit [dbu 50.0]
 set leaf_run_span [dbu 25.0]
 proc inst_centre {inst} {
@@ -135,12 +163,7 @@ foreach net [$block getNets] {
 set split_buffers 0
 foreach wide $wide_leaves {
   lassign $wide net driver loads axis
-  set parent {}
-  foreach input [$driver getITerms] {
-    if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
-      set parent [$input getNet]
-    }
-  }
+  set parent [input_net $driver]
   if {$parent eq {}} {
     error "leaf buffer [$driver getName] has no input net"
   }
@@ -190,16 +213,7 @@ foreach wide $wide_leaves {
     if {$index == $kept} {
       continue
     }
-    set name leaf_run_${split_buffers}
-    set buffer [odb::dbInst_create $block $master $name]
-    set run_net [odb::dbNet_create $block ${name}_net]
-    $run_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $run_net
-    foreach term $run {
-      $term disconnect
-      $term connect $run_net
-    }
+    set buffer [clock_buffer $master leaf_run_${split_buffers} $parent $run]
     lassign $xy cx cy
     $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
@@ -286,21 +300,9 @@ dict for {key terms} $macro_terms {
     error "$port has no free-running leaf net for [$macro getName]"
   }
   set leaf_buffer [lindex $best 1]
-  set parent {}
-  foreach input [$leaf_buffer getITerms] {
-    if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
-      set parent [$input getNet]
-    }
-  }
+  set parent [input_net $leaf_buffer]
   set name macro_clock_[string map {. _ / _ \\ {} [ _ ] _} [plain_name [$macro getName]]]
-  set buffer [odb::dbInst_create $block $clock_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach term $terms {
-    $term connect $net
-  }
+  set buffer [clock_buffer $clock_master $name $parent $terms]
   # beside the pin edge, outside the halo
   set macro_box [$macro getBBox]
   set offset [dbu [expr {$macro_halo + 1.0}]]
