@@ -78,14 +78,16 @@ in the third.
      - About 7,300 buffer cells against 5,000 planned, about 54,000 placed cells at SLOTS = 128.
      - medium
      - The size table carries 7,500 buffers, and SLOTS is set from the first placed count.
-     - runs/placement_first.rst (first placement), runs/closure_first.rst (cell count by kind)
+     - runs/placement_first.rst (first placement), runs/closure_first.rst (cell count by kind),
+       runs/closure_third.rst (release 1.1 count)
    * - R10
      - About 11,000 scan flops and comparators on XNOR2x2 give at least 7,000 um2 of cells, so the
        first outline starts at 56% and not 48%.
      - medium
      - Starting utilization is defined on the floorplan netlist with scan flops in, and the outline
        is recomputed at the first synthesis.
-     - floorplan check script (utilization figure), run in CI and by ``make signoff``
+     - floorplan check script (utilization figure), run in CI and by ``make signoff`` (third closure
+       run, runs/closure_third.rst)
    * - R11
      - Under one load per cycle, stores in cycles t and t+1 both hit port 0 records; the first read
        displaces a write and the second leaves the next write nowhere to go.

@@ -8,8 +8,9 @@ faces the cache on the east edge, the AXI4-Lite slave, clocks and resets sit on 
 scan on the south edge. What the ports do is specified in the interface specification
 (doc/interface.rst). These notes give what the chip needs to place, clock, power and time the block.
 
-The block is not signed off (see Known limits). Release 1.0 comes from the database of the second
-closure run (runs/closure_second.rst), whose sign-off figures are in the table below. Most other
+The block is signed off: release 1.1 comes from the database of the third closure run
+(runs/closure_third.rst), on which the sign-off command gave SIGNOFF PASS, and whose figures are in
+the table below. Most other
 figures in these notes were taken on the database of the first sign-off run (de37fab, resumed at
 e358eb7, runs/signoff_first.rst and runs/views_liberty.rst), which has the same floorplan, pins,
 grid plan and scan chains; they are marked as such where they differ. The macros have typical-only
@@ -21,13 +22,13 @@ views, so every timing and power figure is an estimate.
    * - Figure
      - Value
    * - setup, func SS / TT / FF
-     - +2.5 / +172.6 / +255.3 ps
+     - +10.0 / +166.3 / +249.9 ps
    * - hold, func SS / TT / FF
-     - +26.2 / +14.2 / +1.3 ps
+     - +31.9 / +16.4 / +5.0 ps
    * - core_clk insertion at the registers, SS / TT / FF (mean)
-     - 342.8 / 257.5 / 211.3 ps
+     - 338.4 / 254.1 / 208.2 ps
    * - cfg_clk insertion at the registers, SS / TT / FF (mean)
-     - 340.6 / 252.7 / 200.8 ps
+     - 340.4 / 252.6 / 200.8 ps
    * - power on the workload, TT
      - 60.6 mW, of which 43.2 mW in the macros
    * - static IR drop
@@ -351,9 +352,11 @@ Known limits
   every timing and power figure that passes through them is an estimate.
 - The kit's technology LEF has no antenna rules. The router reported no antenna violation, which
   proves nothing, and the LEF carries no antenna data for the pins.
-- The block is not signed off. On the release database sign-off failed one check: clock-pin slew
-  at the typical corner, 114.4 ps against 60 ps on 23 slot_region registers at the leaves of slot
-  field clocks. It stands in signoff/pending. Every switching port now meets a buffer at its pin.
+- Hold inside the block is +5.0 ps at the fast corner, against the 10 ps uncertainty that the
+  block's own constraints carry. Timing the block flat inside a chip can read hold a few
+  picoseconds worse than the block alone (the chip's clock and its parasitics at the block's
+  edge), so the chip's flat timing should be run at the fast corner before the block's figure is
+  taken as the chip's. This was not tried here: there is no chip to time it in.
 - The Liberty models hold one setup and one hold value per input, taken at an ideal input edge, and
   carry no clock reconvergence credit. runs/views_liberty.rst gives their error against flat
   timing at each corner.

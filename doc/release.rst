@@ -1,12 +1,14 @@
-Midships-STB release notes, release 1.0
+Midships-STB release notes, release 1.1
 =======================================
 
 The release hands the routed ``midships_stb`` block to chip integration as a set of views, all
 written from one routed database (6_final.odb) by ``make views`` into build/views. That database
-is the one of the second closure run (runs/closure_second.rst), and the sign-off command ran on it
-with ``--record`` (runs/signoff.csv). Every timing and power figure that passes through the SRAM
-macros is an estimate, since their views are typical only. The integration notes
-(doc/integration.rst) tell how to use the views.
+is the one of the third closure run (runs/closure_third.rst). The sign-off command ran on it with
+``--record`` (runs/signoff.csv) and gave SIGNOFF PASS, and ``make signoff`` then ran on the same
+build at a724b57 and gave SIGNOFF PASS again, with the record compared. Release 1.0 (d34ceee) came
+from the second closure run and was not signed off (clock-pin slew at TT). Every timing and power
+figure that passes through the SRAM macros is an estimate, since their views are typical only.
+The integration notes (doc/integration.rst) tell how to use the views.
 
 The checks below were first run on the database of the first sign-off run (de37fab, resumed at
 e358eb7), whose figures are quoted where the release database's were not taken again. The README
@@ -84,21 +86,16 @@ How each was checked
   (typical) and +14.4 ps (fast), all on the latest output of ``ld0_resp_valid``. The figures are in
   runs/views_liberty.rst. ``make check-liberty-selftest`` shows the check failing on a model with
   one arc moved by 50 ps and on a missing model.
-- **Cell audit.** PASS on the release database: zero banned instances, SLVT 5,607 of 68,982 logic
+- **Cell audit.** PASS on the release database: zero banned instances, SLVT 5,592 of 69,092 logic
   instances (8.1%).
-- **On the release database** the LEF check passed (1,324 pins as in the pin order, VDD and VSS on
-  5 M8 and 10 M9 straps, 601 reserved tracks open, self-test 5 of 5) and the Liberty check passed
-  with worst errors of +14.3 ps (slow), +9.3 ps (typical) and +7.2 ps (fast) against 25 ps
-  (self-test 2 of 2). The views session read setup +2.5 ps and hold +26.2 ps at the slow corner,
-  the same as sign-off.
+- **On the release database**, in ``make signoff`` at a724b57, the LEF check passed (1,324 pins as
+  in the pin order, VDD and VSS on 5 M8 and 10 M9 straps, 601 reserved tracks open, self-test 5 of
+  5) and the Liberty check passed with worst errors of +15.4 ps (slow), +8.5 ps (typical) and
+  +6.7 ps (fast) against 25 ps (self-test 2 of 2). The views sessions read setup +10.0 ps and hold
+  +31.9 ps (slow), +166.3 and +16.4 (typical), +249.9 and +5.0 (fast), the same as sign-off.
 
 Open items
 ----------
-
-- The block is not signed off. On the release database the sign-off command failed one check:
-  clock-pin slew at the typical corner, 114.4 ps against 60 ps on 23 slot_region registers, on the
-  leaves of slot field clocks whose registers the placement spread over up to 141 um of height
-  (runs/closure_second.rst, signoff/pending). Every other check passed.
 
 - The models' arcs are scalar and were taken at an ideal edge, so they miss the slew of the chip's
   drivers. On the first database this left errors of up to 24.1 ps against a 25 ps tolerance,
@@ -110,6 +107,9 @@ Open items
   model end-of-line spacing around the open M7 bands.
 - The written SDC views name register pins inside the block, so they serve timing of the block
   alone and are not a chip-level SDC.
-- The hold buffers are 6,462 of 72,050 routed cells, and about three quarters of them sit on scan
+- The hold buffers are 6,470 of 72,160 routed cells, and about three quarters of them sit on scan
   links. Reordering the chains after the clock tree would remove most of them and was not done.
+- Hold at the fast corner is +5.0 ps and setup at SS +10.0 ps. The clock-tree stage repairs no
+  setup after its hold repair (global routing repairs it), and the route-fix stage's setup swaps
+  were tested only on the second closure run's database, since this run needed none.
 - The kit has no antenna rules, so the antenna check has nothing to judge.

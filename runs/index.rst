@@ -184,3 +184,15 @@ an estimate. Records of the runs are beside this file.
      - 72,050
      - 9,830 (sign-off figure)
      - closure_second.rst, signoff.csv
+   * - third closure run: wide gated clock leaves cut, setup swaps in route-fix, recorded sign-off,
+       ``make signoff``
+     - 9751ebb (flow), a724b57 (record)
+     - GDS, views, sign-off run with --record, ``make signoff``
+     - +10.0 (sign-off)
+     - 0
+     - +31.9 slow, +5.0 fast
+     - 0
+     - router 0; sign-off 0 judged
+     - 72,160
+     - 9,869 (sign-off figure)
+     - closure_third.rst, signoff.csv
