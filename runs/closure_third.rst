@@ -230,6 +230,13 @@ command step is the plain sign-off run, with runs/signoff.csv compared::
      - PASS: every chain shifted 1,465 bits with none wrong (836 s of simulation); the self-test
        cuts chain 3, which then reads 733 bits wrong while the other seven pass
 
+Release bars
+------------
+
+``signoff run --release`` on the same build at d71f5ba, with nothing on the pending list::
+
+    SIGNOFF PASS midships_stb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 

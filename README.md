@@ -23,7 +23,8 @@ the same result. runs/signoff.csv holds the recorded figures. `make signoff` the
 checkout at a724b57, which adds only that record and the layout picture: its flow step found every
 stage up to date (each stage is keyed on the content of its inputs), its sign-off step gave SIGNOFF
 PASS with the record compared, and all nine steps passed, the project's own checks among them
-(runs/closure_third.rst). The views, how each was checked and the open items are in doc/release.rst,
+(runs/closure_third.rst). `signoff run --release` on that build at d71f5ba gave SIGNOFF PASS as
+well. The views, how each was checked and the open items are in doc/release.rst,
 and doc/integration.rst tells the chip team how to use them. The macros have typical-only timing
 views, so every timing, power and IR figure is an estimate.
 
