@@ -13,7 +13,8 @@ ROUTE_COMMON = flow/pnr/setup.tcl flow/pnr/settings.tcl $(wildcard flow/pnr/outl
 	flow/constraints/func.sdc flow/constraints/shift.sdc /opt/signoff/sdc.tcl $(KIT_DIR)/kit.sha1
 ROUTE_ENV = PNR_BUILD=$(abspath $(ROUTE_DIR)) KIT_DIR=$(abspath $(KIT_DIR)) \
 	PNR_NETLIST=$(abspath $(SYNTH_DIR)/midships_stb.v) PNR_SDC=$(abspath flow/constraints/func.sdc) \
-	THREADS=$(ROUTE_THREADS) ROUTE_REPORTS=$(abspath $(ROUTE_REPORTS)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+	THREADS=$(ROUTE_THREADS) ROUTE_REPORTS=$(abspath $(ROUTE_REPORTS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	DFT_DIR=$(abspath $(DFT_DIR))
 
 # $(call route_stage,NAME,SCRIPT,INPUTS,OUTPUTS,ENVIRONMENT)
 # A stage runs again only when the content of a script, a setting, the kit or
@@ -34,19 +35,28 @@ define route_stage
 	$(ROUTE_ENV) $(5) openroad -no_splash -exit $(2) > $(ROUTE_REPORTS)/$(1).log 2>&1 \
 		|| { tail -30 $(ROUTE_REPORTS)/$(1).log; echo "$(1): failed"; exit 1; }; \
 	for file in $(4); do test -s $$file || { echo "$(1): $$file was not written"; exit 1; }; done; \
-	grep -E '^(TIMING|CTS|ROUTE|DRC|ANTENNA|CELLS|RUNTIME|ECO|VIEWS|PORTS|ELECTRICAL) ' $(ROUTE_REPORTS)/$(1).log || true; \
+	grep -E '^(TIMING|CTS|SCAN|ROUTE|DRC|ANTENNA|CELLS|RUNTIME|ECO|VIEWS|PORTS|ELECTRICAL) ' $(ROUTE_REPORTS)/$(1).log || true; \
 	mv $(ROUTE_REPORTS)/$(1).inputs $(ROUTE_REPORTS)/$(1).sha1
 endef
 
-.PHONY: cts route route-global route-fix final eco check-m7 check-m7-selftest
+.PHONY: cts scan-reorder cts-repair route route-global route-fix final eco check-m7 check-m7-selftest
 
 cts: kit | $(ROUTE_UPSTREAM)
 	@test -n "$(ROUTE_PLACED)" || { echo "cts: no placed database 3_place*.odb in $(ROUTE_DIR)"; exit 1; }
 	@echo "cts: from $(ROUTE_PLACED)"
-	$(call route_stage,cts,flow/pnr/cts.tcl,$(ROUTE_PLACED),$(ROUTE_DIR)/4_cts.odb,PNR_PLACED=$(abspath $(ROUTE_PLACED)))
+	$(call route_stage,cts,flow/pnr/cts.tcl,$(ROUTE_PLACED),$(ROUTE_DIR)/4_1_tree.odb,PNR_PLACED=$(abspath $(ROUTE_PLACED)))
+
+# The chains are stitched by place at placement and follow the tree from here.
+SCAN_REORDER_UPSTREAM ?= cts
+scan-reorder: kit | $(SCAN_REORDER_UPSTREAM)
+	$(call route_stage,scan-reorder,flow/pnr/scan_reorder.tcl,$(ROUTE_DIR)/4_1_tree.odb,\
+		$(ROUTE_DIR)/4_2_reorder.odb $(abspath $(DFT_DIR))/chains_tree.txt,)
+
+cts-repair: scan-reorder
+	$(call route_stage,cts-repair,flow/pnr/cts_repair.tcl,$(ROUTE_DIR)/4_2_reorder.odb,$(ROUTE_DIR)/4_cts.odb,)
 
 # Global route and its repair, where a change is judged before detailed routing.
-route-global: cts
+route-global: cts-repair
 	$(call route_stage,route-global,flow/pnr/route.tcl,$(ROUTE_DIR)/4_cts.odb,$(ROUTE_DIR)/5_1_grt.odb,ROUTE_STEP=global)
 	@grep -A12 'GRT-0096' $(ROUTE_REPORTS)/route-global.log | grep -E '^Total' | sed 's/^/route-global: overflow /'
 

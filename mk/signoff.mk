@@ -27,8 +27,11 @@ signoff-flow:
 	$(MAKE) --no-print-directory views
 
 # Only SIGNOFF PASS passes; a run that ends in anything else fails the step.
+# SIGNOFF_RECORD=1 writes runs/signoff.csv from this run in place of comparing it.
+SIGNOFF_RECORD ?=
 signoff-command:
-	signoff run signoff/midships_stb.toml --out $(SIGNOFF_OUT) | tee $(SIGNOFF_DIR)/command.out
+	signoff run signoff/midships_stb.toml --out $(SIGNOFF_OUT) $(if $(SIGNOFF_RECORD),--record) \
+		| tee $(SIGNOFF_DIR)/command.out
 	grep -q 'SIGNOFF PASS' $(SIGNOFF_DIR)/command.out
 
 signoff-views:
@@ -44,7 +47,8 @@ signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PNR_DIR)/3_place.odb
 
 signoff-scan:
-	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_SHIFT_NETLIST=$(VIEWS_DIR)/midships_stb.v
+	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_SHIFT_NETLIST=$(VIEWS_DIR)/midships_stb.v \
+		SCAN_CHAINS=$(DFT_DIR)/chains_tree.txt
 
 signoff-xprop:
 	$(MAKE) --no-print-directory reset-xprop reset-xprop-selftest RESET_XPROP_NETLIST=$(VIEWS_DIR)/midships_stb.v

@@ -5,13 +5,6 @@ set start [clock seconds]
 open_stage [file normalize $::env(PNR_PLACED)]
 set block [ord::get_db_block]
 
-proc report_stage {stage} {
-  foreach corner {slow fast} {
-    puts [format "TIMING %s %-4s setup %.1f tns %.1f hold %.1f tns %.1f" $stage $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # The tree runs on M4 to M7, mostly M5, whose resistance is well under the
@@ -375,38 +368,9 @@ foreach port {core_clk cfg_clk} {
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_stage cts-tree
-
-# TIMING REPAIR
-set hold_margin 15
-repair_timing -setup -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-# SHIFT MODE HOLD
-# Scan paths are held off in functional mode, so their hold is repaired under
-# the shift constraints and the functional ones are read again after it.
-read_sdc [file join $root_dir flow constraints shift.sdc]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_stage cts-shift
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# REPORT
-report_stage cts
-report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
-report_design_area
-puts "CELLS cts [llength [$block getInsts]] instances"
-report_cell_kinds cts
-report_port_buffers cts
+report_cell_kinds cts-tree
 puts "RUNTIME cts [expr {[clock seconds] - $start}] s"
 
 # New buffers come without supplies.
 global_connect
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_1_tree.odb

@@ -62,3 +62,8 @@ set gpl_routability_driven 0
 set tie_separation 0.5
 set port_buffer BUFx4_ASAP7_75t_R
 set repair_margin 20                   ;# percent of the slew and load limits
+
+# CLOCK TREE AND SCAN REORDER
+set tree_hold_margin 10.0              ;# ps over the SDC's hold uncertainty, on estimated parasitics
+set scan_derate 0.05                   ;# the SDC's early and late derates, off 1
+set scan_hold_weight 3.0               ;# um of scan wire worth 1 ps of hold on a link between leaves

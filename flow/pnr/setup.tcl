@@ -54,6 +54,25 @@ proc open_stage {odb {corners {slow fast}}} {
   set_parasitics
 }
 
+# A stage after the tree, with the clock wires on M5 as the tree was built.
+proc open_tree_stage {odb} {
+  open_stage $odb
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_sdc $::sdc_func
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+proc report_stage {stage} {
+  foreach corner {slow fast} {
+    puts [format "TIMING %s %-4s setup %.1f tns %.1f hold %.1f tns %.1f" $stage $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+
 # QUERIES
 proc plain_name {name} {
   return [string map {\\ {}} $name]
@@ -117,7 +136,7 @@ proc report_cell_kinds {stage} {
       set kind physical
     } elseif {[regexp {^TIE} [$master getName]]} {
       set kind tie
-    } elseif {[regexp {^(clkbuf|clkload|delaybuf|cfg_clk_delay|macro_clock)} $name]} {
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf|cfg_clk_delay|macro_clock|leaf_run)} $name]} {
       set kind clock
     } elseif {[regexp {^hold\d} $name]} {
       set kind hold

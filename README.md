@@ -95,9 +95,12 @@ It took 15.8 minutes on a clean checkout of a724b57 while `make signoff` shared 
 | `make model` | the two Murphi models (outside CI) |
 | `make ci` | everything CI runs |
 
-Tools the project needs, all installed on the machine: `signoff` (the sign-off command; only its
+Tools the project needs, installed on the machine: `signoff` (the sign-off command; only its
 SIGNOFF PASS signs the design off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, KLayout, Python 3, Tcl with tcllib, and rumur for `make model`. The kit is the ASAP7
+Verilog, KLayout and Python 3. Four Debian packages come on top: tcllib (Tcl scripts of the flow and
+checks), xvfb and xauth (`xvfb-run`, for the placement and layout pictures) and rumur (`make model`).
+`scripts/install_packages.sh` installs whichever of them is missing, and it is the first step on a
+new machine, before `make ci` or `make signoff`; `.ci/run` calls it. The kit is the ASAP7
 platform of OpenROAD-flow-scripts, read where it lies ($FLOW_HOME, $PDK_ROOT). `build/` is a scratch
 folder; every result is rebuilt from committed files.
 
