@@ -8,33 +8,43 @@ faces the cache on the east edge, the AXI4-Lite slave, clocks and resets sit on 
 scan on the south edge. What the ports do is specified in the interface specification
 (doc/interface.rst). These notes give what the chip needs to place, clock, power and time the block.
 
-The block is signed off: release 1.1 comes from the database of the third closure run
-(runs/closure_third.rst), on which the sign-off command gave SIGNOFF PASS, and whose figures are in
-the table below. Most other
-figures in these notes were taken on the database of the first sign-off run (de37fab, resumed at
-e358eb7, runs/signoff_first.rst and runs/views_liberty.rst), which has the same floorplan, pins,
-grid plan and scan chains; they are marked as such where they differ. The macros have typical-only
-views, so every timing and power figure is an estimate.
+The block is signed off: release 1.2 comes from the database of the fourth closure run
+(runs/closure_fourth.rst), built from an empty build folder at 226bde4, on which the sign-off
+command gave SIGNOFF PASS, and whose figures are in the table below. Release 1.2 has the same
+floorplan, pins, grid and placement as release 1.1. Its scan chains were stitched again after the
+clock tree, so their order differs (Scan, below), and it carries 1,650 hold buffers in place of
+6,470. Most other figures in these notes were taken on the database of the first sign-off run
+(de37fab, resumed at e358eb7, runs/signoff_first.rst and runs/views_liberty.rst), which has the
+same floorplan, pins and grid plan; they are marked as such where they differ. The macros have
+typical-only views, so every timing and power figure is an estimate.
 
 .. list-table:: Release database, sign-off run with --record
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.1
+     - Release 1.2
    * - setup, func SS / TT / FF
      - +10.0 / +166.3 / +249.9 ps
+     - +16.0 / +173.5 / +258.4 ps
    * - hold, func SS / TT / FF
      - +31.9 / +16.4 / +5.0 ps
+     - +27.8 / +14.9 / +3.1 ps
    * - core_clk insertion at the registers, SS / TT / FF (mean)
      - 338.4 / 254.1 / 208.2 ps
+     - 348.3 / 260.8 / 213.2 ps
    * - cfg_clk insertion at the registers, SS / TT / FF (mean)
      - 340.4 / 252.6 / 200.8 ps
+     - 340.4 / 252.5 / 200.7 ps
    * - power on the workload, TT
-     - 60.6 mW, of which 43.2 mW in the macros
+     - 60.59 mW, of which 43.22 mW in the macros
+     - 60.59 mW, of which 43.22 mW in the macros
    * - static IR drop
+     - 1.59% on VDD, 1.87% on VSS
      - 1.59% on VDD, 1.87% on VSS
    * - supply straps in the LEF
      - VDD and VSS each on 5 M8 and 10 M9 straps; the M9 straps run to the die edge
+     - the same
 
 Pins
 ----
@@ -268,31 +278,36 @@ Every flop is a scan flop (SDFHx2). Eight chains run from ``scan_in[k]`` to ``sc
 gated clocks run during shift. Shift runs both clock pins at 100 MHz from one tester clock, with
 4.0 ns input and output budgets. In functional mode ``scan_en`` must be held low.
 
-.. list-table:: Chains on the first database
+The chains are stitched by location at placement and stitched again after the clock tree, so that
+the flops of one clock leaf are consecutive and a link between leaves joins leaves close in the
+tree (doc/plan.rst, Scan). The netlist holds the final order, and the flow writes it out as
+build/dft/chains_tree.txt, one line per flop.
+
+.. list-table:: Chains of release 1.2
    :header-rows: 1
 
    * - Chain
      - Flops
      - Inverting
      - Clocks
-   * - 0 to 3
+   * - 0 to 4
      - 1,401 each
      - yes
      - core_clk
-   * - 4
-     - 1,401
-     - yes
-     - 56 cfg_clk flops, the lockup latch scan_lockup_4, then core_clk flops
-   * - 5 to 7
+   * - 5
+     - 1,400
+     - no
+     - 56 cfg_clk flops, the lockup latch scan_lockup_5, then core_clk flops
+   * - 6 and 7
      - 1,400 each
      - no
      - core_clk
 
 The lockup latch (DLLx2, clocked by cfg_clk) holds the last cfg_clk flop's bit for half a cycle,
-so that chain 4 crosses from the cfg_clk tree to the core_clk tree once without a hold race. An
-inverting chain delivers each bit inverted at ``scan_out``. The shift simulation of the final
-netlist (``make scan-shift``) shifted 1,465 bits through every chain with none wrong on the first
-database.
+so that chain 5 crosses from the cfg_clk tree to the core_clk tree once without a hold race. An
+inverting chain delivers each bit inverted at ``scan_out``. The shift simulation of the release
+netlist (``make scan-shift`` with the reordered chains) shifted 1,465 bits through every chain with
+none wrong.
 
 Power
 -----
@@ -352,7 +367,7 @@ Known limits
   every timing and power figure that passes through them is an estimate.
 - The kit's technology LEF has no antenna rules. The router reported no antenna violation, which
   proves nothing, and the LEF carries no antenna data for the pins.
-- Hold inside the block is +5.0 ps at the fast corner, against the 10 ps uncertainty that the
+- Hold inside the block is +3.1 ps at the fast corner, against the 10 ps uncertainty that the
   block's own constraints carry. Timing the block flat inside a chip can read hold a few
   picoseconds worse than the block alone (the chip's clock and its parasitics at the block's
   edge), so the chip's flat timing should be run at the fast corner before the block's figure is

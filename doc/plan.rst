@@ -359,6 +359,93 @@ Scan
 ----
 
 Every flop is a scan flop (SDFHx2), swapped in at the floorplan and stitched by location after global
-placement into eight chains of 1,385 or 1,386 flops. The 56 cfg_clk flops head one chain, followed by
+placement into eight chains of 1,400 or 1,401 flops. The 56 cfg_clk flops head one chain, followed by
 one lockup latch (DLLx2) clocked by cfg_clk, so that chain crosses between the trees once. No chain
 ends on a synchronizer's first stage. The clock gates take their test enable from ``scan_en``.
+
+The stitch knows no clock tree, so about half of its links join flops on different leaves. Once
+the tree is built, the scan-reorder stage (flow/pnr/scan_reorder.tcl) takes the chains apart and
+stitches them again:
+
+- Each chain keeps its ports, its length and, for the host chain, its cfg_clk head and the lockup
+  latch. Core flops go to the chains in stripes from west to east, a leaf at a time, and a leaf is
+  cut only where a stripe ends.
+- Within a chain the flops of one leaf are consecutive. The next leaf is the one with the least
+  wire to its nearest flop plus ``scan_hold_weight`` (3 um) for each ps of hold that the link would
+  lose against a link inside one leaf.
+- A link from leaf A to leaf B loses hold when B is clocked later than A, and also because the
+  SDC's derates (0.95 early, 1.05 late) act on both clock paths below their last common net, with
+  no common-path credit there. The loss is (a_B - a_A) + 0.05 ((a_A - a_C) + (a_B - a_C)), where
+  a is the mean arrival at the fast corner and C the last common net. Two leaves on one buffer
+  lose about 2 ps; two leaves that part at the root lose about 18 ps.
+- The weight prices a hold buffer, which covers about 10 ps at the fast corner, at 30 um of scan
+  wire. Both load the launching flop's output by a few fF.
+
+On the placement of the third closure run, with the tree stage's estimate at the fast corner, the
+reorder cut the links between leaves from 6,049 to 1,382 and the shift inputs with less than 10 ps
+of hold from 3,663 to 559, for 37.4 mm of scan wire in place of 18.3 mm (runs/closure_fourth.rst).
+
+Hold margins
+------------
+
+The SDC carries 10 ps of hold uncertainty. The flow repairs hold three times, and each repair adds
+a margin of its own for the parasitics that it cannot see yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Repair
+     - Margin
+   * - cts-repair
+     - placement estimate, clock wires at M5
+     - hold buffers, functional and shift modes
+     - 10 ps (``tree_hold_margin``)
+   * - route-global
+     - global routes
+     - hold buffers, functional and shift modes
+     - 10 ps
+   * - route-fix
+     - extracted
+     - faster or slower flavours of the launching and capturing cells
+     - 3 ps
+
+The tree-stage margin was 15 ps until release 1.1. We measured how far the tree stage's hold lay
+from sign-off's at FF on the database of the third closure run, endpoint by endpoint
+(scripts/hold_stack.tcl on 4_cts.odb, scripts/hold_stack_compare.py against the sign-off tables).
+All 24,111 hold endpoints matched. The difference is the sign-off slack minus the tree-stage slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - 1st percentile
+     - 5th percentile
+     - Median
+     - 99th percentile
+   * - all
+     - 24,111
+     - -33.7 ps
+     - -21.7 ps
+     - -0.4 ps
+     - +16.7 ps
+   * - within 30 ps of zero at the tree stage
+     - 8,260
+     - -7.8 ps
+     - -3.2 ps
+     - -0.1 ps
+     - +7.8 ps
+
+The large losses are on long data paths that had 120 ps or more of hold at the tree stage, and they
+do not matter. Near zero the loss comes from the clock: after routing, a few leaves are clocked 7 to
+12 ps later against their launching leaves than the estimate said. Of the 8,260 endpoints near zero,
+30 lost more than 10 ps, 77 more than 8 ps and 242 more than 5 ps. We set the tree-stage margin to
+10 ps, which covers 99.6% of them. The global-route repair keeps its 10 ps on its closer estimate,
+and route-fix settles what is left on extracted parasitics.
+
+The shift-mode repair sees only 6,677 of the endpoints, because the kit's clock gate passes no
+rising edge with SE held high, so the registers behind a gate have no hold check in that mode. The
+functional mode times the shift inputs too, and within 1.6 ps of the shift mode where both do, so
+the functional repair covers them.

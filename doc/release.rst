@@ -1,18 +1,48 @@
-Midships-STB release notes, release 1.1
+Midships-STB release notes, release 1.2
 =======================================
 
 The release hands the routed ``midships_stb`` block to chip integration as a set of views, all
 written from one routed database (6_final.odb) by ``make views`` into build/views. That database
-is the one of the third closure run (runs/closure_third.rst). The sign-off command ran on it with
-``--record`` (runs/signoff.csv) and gave SIGNOFF PASS, and ``make signoff`` then ran on the same
-build at a724b57 and gave SIGNOFF PASS again, with the record compared. Release 1.0 (d34ceee) came
-from the second closure run and was not signed off (clock-pin slew at TT). Every timing and power
-figure that passes through the SRAM macros is an estimate, since their views are typical only.
-The integration notes (doc/integration.rst) tell how to use the views.
+is the one of the fourth closure run (runs/closure_fourth.rst), built by ``make signoff
+SIGNOFF_RECORD=1`` from an empty build folder at 226bde4. Every step of that run passed, and its
+command step gave SIGNOFF PASS with ``--record`` (runs/signoff.csv). Every timing and power figure
+that passes through the SRAM macros is an estimate, since their views are typical only. The
+integration notes (doc/integration.rst) tell how to use the views.
+
+Release 1.2 has the same RTL, constraints, floorplan and placement as release 1.1. Its scan chains
+are stitched again after the clock tree, and the tree stage repairs hold with a smaller margin, so
+the routed database has 1,650 hold buffers in place of 6,470 and 67,351 cells in place of 72,160.
+
+.. list-table:: Earlier releases
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Verdict
+     - Setup SS / hold FF
+     - Routed cells (hold buffers)
+   * - 1.0
+     - d34ceee
+     - second closure run
+     - not signed off (clock-pin slew at TT, 114.4 ps)
+     - +2.5 / +1.3 ps
+     - 72,050 (6,462)
+   * - 1.1
+     - d71f5ba
+     - third closure run
+     - SIGNOFF PASS
+     - +10.0 / +5.0 ps
+     - 72,160 (6,470)
+   * - 1.2
+     - 226bde4 (build), then the record and documents
+     - fourth closure run
+     - SIGNOFF PASS
+     - +16.0 / +3.1 ps
+     - 67,351 (1,650)
 
 The checks below were first run on the database of the first sign-off run (de37fab, resumed at
-e358eb7), whose figures are quoted where the release database's were not taken again. The README
-gives the release database's sign-off figures.
+e358eb7), whose figures are quoted where the release database's were not taken again.
 
 Views
 -----
@@ -27,7 +57,8 @@ Views
    * - layout
      - midships_stb.gds
      - the final stage (flow/pnr/finish.tcl), copied
-     - sign-off LVS (passed) and DRC (the M9 markers under Open items)
+     - sign-off LVS and DRC, both passed; DRC judged 192 of the die's 228 windows over 12 draws
+       (see Open items)
    * - abstract
      - midships_stb.lef
      - flow/pnr/views.tcl, from the database
@@ -41,7 +72,7 @@ Views
      - midships_stb.v
      - write_verilog, without fill and tap cells
      - shift and four-state reset simulations (``make scan-shift``, ``make reset-xprop``), both
-       PASS on the first database
+       PASS on the release database
    * - parasitics, per corner
      - midships_stb.CORNER.spef
      - extract_parasitics with the kit's rules
@@ -86,13 +117,16 @@ How each was checked
   (typical) and +14.4 ps (fast), all on the latest output of ``ld0_resp_valid``. The figures are in
   runs/views_liberty.rst. ``make check-liberty-selftest`` shows the check failing on a model with
   one arc moved by 50 ps and on a missing model.
-- **Cell audit.** PASS on the release database: zero banned instances, SLVT 5,592 of 69,092 logic
-  instances (8.1%).
-- **On the release database**, in ``make signoff`` at a724b57, the LEF check passed (1,324 pins as
+- **Cell audit.** PASS on the release database: zero banned instances, SLVT 5,592 of 64,283 logic
+  instances (8.7%).
+- **On the release database**, in ``make signoff`` at 226bde4, the LEF check passed (1,324 pins as
   in the pin order, VDD and VSS on 5 M8 and 10 M9 straps, 601 reserved tracks open, self-test 5 of
-  5) and the Liberty check passed with worst errors of +15.4 ps (slow), +8.5 ps (typical) and
-  +6.7 ps (fast) against 25 ps (self-test 2 of 2). The views sessions read setup +10.0 ps and hold
-  +31.9 ps (slow), +166.3 and +16.4 (typical), +249.9 and +5.0 (fast), the same as sign-off.
+  5) and the Liberty check passed with worst errors of +14.7 ps (slow), +9.1 ps (typical) and
+  +7.2 ps (fast) against 25 ps (self-test 2 of 2). The views sessions read setup +16.0 ps and hold
+  +27.8 ps (slow), +173.5 and +14.9 (typical), +258.4 and +3.1 (fast), the same as sign-off. The
+  shift simulation of the release netlist, with the chains as reordered after the tree, shifted
+  1,465 bits through each of the 8 chains with none wrong, and the four-state reset simulation
+  found no unknown control value from cycle 8 to 95.
 
 Open items
 ----------
@@ -107,9 +141,22 @@ Open items
   model end-of-line spacing around the open M7 bands.
 - The written SDC views name register pins inside the block, so they serve timing of the block
   alone and are not a chip-level SDC.
-- The hold buffers are 6,470 of 72,160 routed cells, and about three quarters of them sit on scan
-  links. Reordering the chains after the clock tree would remove most of them and was not done.
-- Hold at the fast corner is +5.0 ps and setup at SS +10.0 ps. The clock-tree stage repairs no
-  setup after its hold repair (global routing repairs it), and the route-fix stage's setup swaps
-  were tested only on the second closure run's database, since this run needed none.
+- The hold buffers are 1,650 of 67,351 routed cells. 615 sit on scan links, 907 in front of logic
+  gates on functional paths and 112 in front of register data pins. The tree stage repairs hold
+  with a 10 ps margin, set from one measured run (doc/plan.rst, Hold margins).
+- Hold at the fast corner is +3.1 ps, 1.9 ps less than in release 1.1, and setup at SS +16.0 ps.
+  Route-fix took hold from -0.2 to +3.1 ps on extracted parasitics by threshold swaps. The tree
+  stage's new setup repair after its hold repair was not needed in this run, and the route-fix
+  stage's setup swaps were tested only on the second closure run's database.
+- The reordered chains need 37.4 mm of scan wire, twice the stitch's 18.3 mm (centre to centre),
+  and the routed wire grew by 13.9 mm.
+- The floorplan and scan check (``make check-floorplan``) traces the chains on the placed
+  database only. The reordered chains are held by the reorder stage's own read-back and by the
+  shift simulation of the final netlist.
+- The port buffers (1,281), tie cells (470) and design-repair buffers (4,112) were not reduced.
+  runs/closure_fourth.rst gives the cause of each.
+- The sign-off deck judges a draw of 46 of the die's 228 windows of about 10 um in each run,
+  favouring windows with more wires. Over the default draw and 11 further seeds it judged
+  192 windows, all without a marker; the others were never judged (runs/closure_fourth.rst,
+  DRC coverage).
 - The kit has no antenna rules, so the antenna check has nothing to judge.

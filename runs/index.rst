@@ -196,3 +196,15 @@ an estimate. Records of the runs are beside this file.
      - 72,160
      - 9,869 (sign-off figure)
      - closure_third.rst, signoff.csv
+   * - fourth closure run: scan chains reordered after the tree, tree-stage hold margin 10 ps,
+       ``make signoff`` from an empty build with --record
+     - 226bde4
+     - GDS, views, ``make signoff`` with --record
+     - +16.0 (sign-off)
+     - 0
+     - +27.8 slow, +3.1 fast
+     - 0
+     - router 0; sign-off 0 judged in 192 of 228 windows over 12 draws
+     - 67,351
+     - 9,378 (sign-off figure)
+     - closure_fourth.rst, signoff.csv

@@ -4,7 +4,6 @@ usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM RUN_FOLDER...
 Each RUN_FOLDER is the --out of a `signoff run --only drc` and holds report.json
 and drc/window*.gds. Exits non-zero on a missing or unreadable input.
 """
-import collections
 import glob
 import json
 import math
@@ -23,28 +22,39 @@ def fail(message):
 
 
 # The die is cut into columns and rows of equal tiles of about 10 um. A
-# window's GDS holds the cells that touch its tile, so its place is the tile
-# that holds the centres of most layers. Layers that span the die, such as the
-# straps and the boundary, are passed over.
+# window's GDS holds every shape that touches its tile enlarged by 0.6 um,
+# whole, so each layer's extent meets that box and most of it lies inside.
+# The window's place is the tile whose box leaves the least of the layers'
+# extents outside.
+MARGIN_UM = 0.6
+
+
 def window_place(path, columns, rows, tile_width, tile_height):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    votes = collections.Counter()
+    boxes = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if (info.layer, info.datatype) == BOUNDARY_LAYER:
-            continue
         box = top.dbbox_per_layer(index)
-        if box.empty() or box.width() > 1.5 * WINDOW_UM or box.height() > 1.5 * WINDOW_UM:
-            continue
-        column = int(box.center().x // tile_width)
-        row = int(box.center().y // tile_height)
-        if 0 <= column < columns and 0 <= row < rows:
-            votes[(column, row)] += 1
-    if not votes:
-        fail(f"{path} has no layer cut to a window")
-    return votes.most_common(1)[0][0]
+        if (info.layer, info.datatype) != BOUNDARY_LAYER and not box.empty():
+            boxes.append(box)
+    if not boxes:
+        fail(f"{path} holds no shapes")
+    best = None
+    for column in range(columns):
+        for row in range(rows):
+            zone = db.DBox(column * tile_width, row * tile_height,
+                           (column + 1) * tile_width, (row + 1) * tile_height).enlarged(MARGIN_UM)
+            if not all(box.overlaps(zone) or box.touches(zone) for box in boxes):
+                continue
+            outside = sum(max(0.0, zone.left - box.left) + max(0.0, box.right - zone.right)
+                          + max(0.0, zone.bottom - box.bottom) + max(0.0, box.top - zone.top) for box in boxes)
+            if best is None or outside < best[0]:
+                best = (outside, (column, row))
+    if best is None:
+        fail(f"{path} fits no tile of the die")
+    return best[1]
 
 
 def main():
@@ -54,7 +64,7 @@ def main():
     columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
     covered = set()
     print(f"die {width} x {height} um, {columns} x {rows} = {columns * rows} windows of {WINDOW_UM:g} um")
-    print(f"{'run':<24} {'windows':>7} {'new':>4} {'union':>5} {'judged':>6} {'stock':>6}  verdict  windows (column,row)")
+    print(f"{'run':<24} {'windows':>7} {'new':>4} {'union':>5} {'judged':>6} {'stock':>6}  drc      windows (column,row)")
     for folder in sys.argv[3:]:
         report_path = os.path.join(folder, "report.json")
         if not os.path.isfile(report_path):
@@ -65,6 +75,9 @@ def main():
         for key in ("drc_violations", "drc_stock_markers"):
             if key not in figures:
                 fail(f"{report_path} has no figure {key}")
+        check = report.get("checks", {}).get("drc")
+        if not check or "status" not in check:
+            fail(f"{report_path} has no drc check")
         windows = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not windows:
             fail(f"no window GDS in {folder}/drc")
@@ -75,7 +88,7 @@ def main():
         covered.update(places)
         listed = " ".join(f"{column},{row}" for column, row in places)
         print(f"{os.path.basename(os.path.normpath(folder)):<24} {len(places):>7} {len(new):>4} {len(covered):>5} "
-              f"{figures['drc_violations']:>6} {figures['drc_stock_markers']:>6}  {report.get('verdict', '?'):<7}  {listed}")
+              f"{figures['drc_violations']:>6} {figures['drc_stock_markers']:>6}  {check['status']:<7}  {listed}")
     print(f"judged {len(covered)} of {columns * rows} windows; map, north at the top (# judged, . not):")
     for row in reversed(range(rows)):
         line = "".join("#" if (column, row) in covered else "." for column in range(columns))
