@@ -371,6 +371,12 @@ Worst paths, from the sign-off timing tables:
      - +5.0 ps, u_commit.merge_line[41]_reg/QN to lw_addr[41]_reg/D
      - +3.1 ps, u_commit.merge_line[19]_reg/QN to lw_addr[19]_reg/D
 
+After ``make signoff``, ``signoff run --release --out build/signoff_release`` ran in the same
+checkout, with runs/signoff.csv as the command step had written it, in 42 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS midships_stb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's own checks
 ------------------------
 

@@ -18,9 +18,10 @@ the project's own checks among them, and the command step gave, with `--record`:
 
     SIGNOFF PASS midships_stb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-runs/signoff.csv is that step's record. The commits after 226bde4 add only the record, the layout
-picture and documents, so `make signoff` finds every stage up to date (each stage is keyed on the
-content of its inputs). The views, how each was checked and the open items are in doc/release.rst,
+runs/signoff.csv is that step's record. `signoff run --release` then ran in the same checkout, with
+the record compared, and gave `SIGNOFF PASS midships_stb: 29 passed`. The commits after 226bde4 add only the record, the layout
+picture, documents and two report scripts (scripts/hold_cells.tcl, scripts/drc_windows.py), none of
+which is an input of a flow stage; each stage is keyed on the content of its inputs. The views, how each was checked and the open items are in doc/release.rst,
 and doc/integration.rst tells the chip team how to use them. The macros have typical-only timing
 views, so every timing, power and IR figure is an estimate.
 
