@@ -449,3 +449,78 @@ The shift-mode repair sees only 6,677 of the endpoints, because the kit's clock 
 rising edge with SE held high, so the registers behind a gate have no hold check in that mode. The
 functional mode times the shift inputs too, and within 1.6 ps of the shift mode where both do, so
 the functional repair covers them.
+
+Spare cells
+-----------
+
+The base layers are frozen after release 1.3, so every later fix must be made in metal from spare
+cells placed for the purpose. The spares stage (flow/pnr/spares.tcl) places them between global
+and detailed placement, in islands of one fixed mix.
+
+We derived the mix from the cells that a late change touches: the fan-in cones of the registers of
+the load ports (u_load0, u_load1), the store check, the commit merge, the control registers
+(u_regs) and the counters, 41,312 cells of the synthesized netlist traced back to registers or
+ports. Inverters are 21% of the combinational cells in those cones, OAI 18%, NAND2 16%, AOI 14%,
+XOR and XNOR 9%, NOR2 7% and buffers 6%. Wider gates and majority cells (9%) are not spare classes,
+since an ECO builds them from NAND2, NOR2, AOI and OAI. With two flops fixed, the shares round to
+this island:
+
+:Islands: 81
+
+====================  ======  ================================================================
+Cell                  Island  Late change it serves
+====================  ======  ================================================================
+DFFHQNx2_ASAP7_75t_R  2       a new control or status bit, a valid delayed by a cycle
+INVx1_ASAP7_75t_R     2       a polarity fix, and the high level for an unused input
+BUFx3_ASAP7_75t_R     1       a repeater on a long ECO route, a hold delay before a spare flop
+NAND2xp5_ASAP7_75t_R  2       a control register bit that gates a valid
+NOR2xp67_ASAP7_75t_R  1       an extra kill or replay term
+AOI21xp5_ASAP7_75t_R  1       a changed replay or merge condition
+AOI22xp5_ASAP7_75t_R  1       a select between two status or count sources
+OAI21xp5_ASAP7_75t_R  1       a qualifier added to an OR term
+OAI22xp5_ASAP7_75t_R  1       a merge or replay condition of two OR pairs
+XOR2x1_ASAP7_75t_R    1       a fixed counter or sequence compare
+====================  ======  ================================================================
+
+Every master is the smallest drive of its family that the cell audit allows, in RVT, which leaks
+least. INVx1 is chosen over INVxp67 of the same width because a spare inverter may drive a route of
+15 to 20 um. A flop is DFFHQNx2, the plain twin of the scan flop, because spares join no chain.
+
+The count and the spread set the island pitch together:
+
+- The spares must come to 1% to 2% of the placed logic cells (54,158), so 542 to 1,083 cells, or
+  42 to 83 islands of 13.
+- Every point of the standard-cell area outside the macro halos must lie within 15 um (Manhattan)
+  of a spare flop. A lattice of points ``(x0 + i dx, y0 + j dy)`` with ``i + j`` even, anchored on
+  the core edges, leaves no point farther than ``max(dx, dy)`` from one of them. We take steps of at
+  most 14 um (``spare_radius``), which on the 113.1 by 180.9 um core gives 9 by 13 steps of 12.56
+  by 13.92 um and 70 lattice points after those in the macros are moved out. Five islands close the
+  gaps that the moves leave beside the macros, where the stage measures the reach again from the
+  placed flops and adds an island wherever it exceeds 14 um.
+- The islands are denser where the load ports' and the store check's registers lie. The odd lattice
+  points with at least 1.5 times the mean density of those registers get an island too, as far as
+  the spares stay under 1.9% of the logic cells (``spare_share_max``), which leaves room below the
+  2% ceiling. That adds 6 islands, for 81 islands and 1,053 spares (1.94%).
+
+An island is two rows high and about 3.3 um long. Its two flops stand at the island's point, one in
+each row, with the gates on the side towards the middle of the core. Islands are placed fixed and
+clear of the taps, so that no later legalization moves them, and they take 1.1% of the cell area,
+so the port registers and the cells that later repairs add keep their room. The island check
+(scripts/check_spares.tcl) holds the placed and the final database to this section.
+
+Each island's 29 inputs are tied low through its own two TIELO cells, 16 inputs to a tie at most,
+as for the macro pins below. Outputs are left open. The gates are dont_touch. The flops are not,
+because the tree builder stops on a dont_touch flop, and their clock pins are tied instead, so the
+tree never sees them.
+
+Tie cells
+---------
+
+Synthesis leaves one tie cell of each kind for the whole block, on the macro pins that the design
+holds constant: the write masks of the six register files and bits 36 to 63 of the three tag files'
+write data, 468 pins in all. A single tie with 86 loads reached 1.5 ns of slew in the first
+placement, so until release 1.2 every pin had a tie of its own. The pins of one macro lie 0.144 um
+apart along its edge, so the place stage now gives one tie to each run of neighbouring pins
+(flow/pnr/ties.tcl), cut at 16 pins or at a gap of more than 1 um (``tie_run_loads``,
+``tie_run_gap``). A run of 16 pins spans 2.2 um, and its tie stands just outside the macro halo
+beside it. That makes 32 ties in place of 470.

@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/ci
-CI_STEPS := lock flow early floorplan cells selftests
+CI_STEPS := lock flow early floorplan spares cells selftests
 CI_PARALLEL := function
 
 # The function step runs beside the others, which need none of its results.
@@ -42,16 +42,19 @@ ci-function:
 	signoff run signoff/midships_stb.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 ci-flow:
-	$(MAKE) --no-print-directory place-global
+	$(MAKE) --no-print-directory spares
 
 ci-early:
-	signoff run signoff/midships_stb.toml --early $(BUILD)/pnr/3_place_global.odb --out $(CI_DIR)/early
+	signoff run signoff/midships_stb.toml --early $(BUILD)/pnr/3_spares.odb --out $(CI_DIR)/early
 
 ci-floorplan:
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/pnr/3_spares.odb
+
+ci-spares:
+	$(MAKE) --no-print-directory check-spares CHECK_SPARES_DB=$(BUILD)/pnr/3_spares.odb
 
 ci-cells:
-	$(MAKE) --no-print-directory check-kit CHECK_KIT_DESIGN=$(BUILD)/pnr/3_place_global.odb
+	$(MAKE) --no-print-directory check-kit CHECK_KIT_DESIGN=$(BUILD)/pnr/3_spares.odb
 
 ci-selftests:
-	$(MAKE) --no-print-directory check-kit-selftest check-floorplan-selftest
+	$(MAKE) --no-print-directory check-kit-selftest check-floorplan-selftest check-spares-selftest

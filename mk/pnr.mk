@@ -21,8 +21,9 @@ PNR_FLOORPLAN_IN = $(PNR_COMMON) $(PNR_FLOW)/floorplan.tcl $(PNR_FLOW)/scan_swap
   $(PNR_FLOW)/macros.tcl $(PNR_FLOW)/pins.tcl $(PNR_NETLIST) $(PNR_KIT_LEF)
 PNR_PDN_IN = $(PNR_COMMON) $(PNR_FLOW)/pdn.tcl $(PNR_FLOW)/grid_plan.tcl $(PNR_DIR)/1_floorplan.hash
 PNR_GLOBAL_IN = $(PNR_COMMON) $(PNR_FLOW)/place_global.tcl $(PNR_SDC) $(PNR_KIT_LIB) $(PNR_DIR)/2_pdn.hash
-PNR_PLACE_IN = $(PNR_COMMON) $(PNR_FLOW)/place.tcl $(PNR_FLOW)/scan_stitch.tcl $(PNR_FLOW)/image.tcl $(PNR_SDC) \
-  $(PNR_DIR)/3_place_global.hash
+PNR_SPARES_IN = $(PNR_COMMON) $(PNR_FLOW)/spares.tcl $(PNR_DIR)/3_place_global.hash
+PNR_PLACE_IN = $(PNR_COMMON) $(PNR_FLOW)/place.tcl $(PNR_FLOW)/scan_stitch.tcl $(PNR_FLOW)/ties.tcl $(PNR_FLOW)/image.tcl \
+  $(PNR_SDC) $(PNR_DIR)/3_spares.hash
 
 define pnr_hash
 	@mkdir -p $(PNR_DIR)
@@ -36,13 +37,13 @@ define pnr_run
 	@start=$$(date +%s); \
 	if ! (cd $(PNR_DIR) && $(PNR_ENV) $(OPENROAD) -no_init -exit $(abspath $(PNR_FLOW)/$(1).tcl)) > $(PNR_DIR)/$(2).log 2>&1; then \
 	  tail -30 $(PNR_DIR)/$(2).log; echo "pnr: $(1) failed, see $(PNR_DIR)/$(2).log"; exit 1; fi; \
-	grep -E '^(OUTLINE|SCAN|MACRO|CHANNEL|PINS|M7|GRID|PLACE|STITCH|TIMING|CHECK|CELLS|PORTS) ' $(PNR_DIR)/$(2).log || true; \
+	grep -E '^(OUTLINE|SCAN|SPARES|TIES|MACRO|CHANNEL|PINS|M7|GRID|PLACE|STITCH|TIMING|CHECK|CELLS|PORTS) ' $(PNR_DIR)/$(2).log || true; \
 	if grep -E 'WARNING STA-[0-9]+.*not found' $(PNR_DIR)/$(2).log; then \
 	  echo "pnr: $(1) read a constraint that matches nothing"; exit 1; fi; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/times.txt
 endef
 
-.PHONY: outline floorplan pdn place-global place check-floorplan check-floorplan-selftest FORCE
+.PHONY: outline floorplan pdn place-global spares place check-floorplan check-floorplan-selftest FORCE
 
 # The outline is frozen at RTL freeze, so it is rewritten only on request.
 outline: | $(PNR_UPSTREAM)
@@ -52,6 +53,7 @@ outline: | $(PNR_UPSTREAM)
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place-global: $(PNR_DIR)/3_place_global.odb
+spares: $(PNR_DIR)/3_spares.odb
 place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.png
 
 $(PNR_DIR)/1_floorplan.hash: FORCE | $(PNR_UPSTREAM)
@@ -63,7 +65,10 @@ $(PNR_DIR)/2_pdn.hash: $(PNR_DIR)/1_floorplan.hash FORCE
 $(PNR_DIR)/3_place_global.hash: $(PNR_DIR)/2_pdn.hash FORCE
 	$(call pnr_hash,$(PNR_GLOBAL_IN))
 
-$(PNR_DIR)/3_place.hash: $(PNR_DIR)/3_place_global.hash FORCE
+$(PNR_DIR)/3_spares.hash: $(PNR_DIR)/3_place_global.hash FORCE
+	$(call pnr_hash,$(PNR_SPARES_IN))
+
+$(PNR_DIR)/3_place.hash: $(PNR_DIR)/3_spares.hash FORCE
 	$(call pnr_hash,$(PNR_PLACE_IN))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.hash
@@ -75,7 +80,10 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.hash | $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_place_global.odb: $(PNR_DIR)/3_place_global.hash | $(PNR_DIR)/2_pdn.odb
 	$(call pnr_run,place_global,3_place_global)
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.hash | $(PNR_DIR)/3_place_global.odb
+$(PNR_DIR)/3_spares.odb: $(PNR_DIR)/3_spares.hash | $(PNR_DIR)/3_place_global.odb
+	$(call pnr_run,spares,3_spares)
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.hash | $(PNR_DIR)/3_spares.odb
 	$(call pnr_run,place,3_place)
 
 # The picture needs an X display with 24-bit colour, which Xvfb gives.

@@ -21,22 +21,7 @@ set pin_rules {
   {^(scan_en$|scan_in|scan_out)} south {M5}
 }
 
-set passed 0
-set failed 0
-proc verdict {item problems summary} {
-  if {[llength $problems] == 0} {
-    puts "PASS $item: $summary"
-    incr ::passed
-  } else {
-    foreach problem [lrange $problems 0 19] {
-      puts "FAIL $item: $problem"
-    }
-    if {[llength $problems] > 20} {
-      puts "FAIL $item: and [expr {[llength $problems] - 20}] more"
-    }
-    incr ::failed
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 # A check that cannot run fails.
 proc check {item body} {
@@ -368,14 +353,21 @@ check pins {
 }
 
 # SCAN
+# Spare flops stay plain flops off the chains. Their spare_ prefix alone lets
+# them through here, which is safe only while make check-spares passes on the
+# same database, since that check ties their clocks and keeps every spare pin
+# off the scan nets.
 check scan {
   set problems {}
   set scan_enable [[$block findBTerm scan_en] getNet]
   set flops 0
   set gates 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^DFF} $master]} {
+    if {[regexp {^DFF} $master] && [cell_kind $inst] eq "spare"} {
+      incr spare_flops
+    } elseif {[regexp {^DFF} $master]} {
       lappend problems "[plain_name [$inst getName]] is a $master, not a scan flop"
     } elseif {[regexp {^SDF} $master]} {
       incr flops
@@ -389,7 +381,7 @@ check scan {
       }
     }
   }
-  verdict scan $problems "$flops scan flops, $gates clock gates on scan_en"
+  verdict scan $problems "$flops scan flops, $gates clock gates on scan_en, $spare_flops spare flops off the chains"
 }
 
 # CHAINS

@@ -1,18 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage $build_dir/3_place_global.odb slow
+open_stage $build_dir/3_spares.odb slow
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
 source $pnr_dir/scan_stitch.tcl
 
-# TIE CELLS
-# Synthesis leaves one tie cell of each kind for the whole block, and the low
-# one reached 86 loads and 1.5 ns of slew. Each load gets its own tie cell.
-foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation $tie_separation $library/$cell/$port
-}
+source $pnr_dir/ties.tcl
 
 # PORT BUFFERS
 # Each switching port meets one buffer, placed at its pin. The clock ports and

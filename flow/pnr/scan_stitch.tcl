@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
     incr first_stages [regexp {u_(core|cfg)_reset\.stage\[0\]} [plain [$inst getName]]]
   } elseif {[regexp {^ICG} $master]} {
     lappend gates $inst
-  } elseif {[regexp {^(DFF|SDFL|DLL|DHL)} $master]} {
+  } elseif {[regexp {^(DFF|SDFL|DLL|DHL)} $master] && [cell_kind $inst] ne "spare"} {
     lappend unscanned [plain [$inst getName]]
   }
 }

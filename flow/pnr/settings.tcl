@@ -62,6 +62,30 @@ set gpl_routability_driven 0
 set tie_separation 0.5
 set port_buffer BUFx4_ASAP7_75t_R
 set repair_margin 20                   ;# percent of the slew and load limits
+set tie_run_loads 16                   ;# constant pins on one tie cell
+set tie_run_gap 1.0                    ;# um between neighbouring pins of one run
+
+# SPARE CELLS
+set spare_mix {
+  dff  DFFHQNx2_ASAP7_75t_R 2
+  inv  INVx1_ASAP7_75t_R    2
+  buf  BUFx3_ASAP7_75t_R    1
+  nand NAND2xp5_ASAP7_75t_R 2
+  nor  NOR2xp67_ASAP7_75t_R 1
+  aoi  AOI21xp5_ASAP7_75t_R 1
+  aoii AOI22xp5_ASAP7_75t_R 1
+  oai  OAI21xp5_ASAP7_75t_R 1
+  oaii OAI22xp5_ASAP7_75t_R 1
+  xor  XOR2x1_ASAP7_75t_R   1
+}
+set spare_reach 15.0                   ;# um to a spare flop from any point of the cell area
+set spare_radius 14.0                  ;# um, lattice step at most
+set spare_slack 1.0                    ;# um of reach kept for the check's finer sampling
+set spare_edge_inset 0.5               ;# um from the core edge
+set spare_macro_gap 1.0                ;# um outside the macro halo
+set spare_hot_units {u_load0 u_load1 u_store_check}
+set spare_hot_factor 1.5               ;# times the mean register density of those units
+set spare_share_max 0.019              ;# of the logic cells, under the 2% ceiling
 
 # CLOCK TREE AND SCAN REORDER
 set tree_hold_margin 10.0              ;# ps over the SDC's hold uncertainty, on estimated parasitics

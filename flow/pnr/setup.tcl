@@ -125,36 +125,40 @@ proc dbu {microns} {
 
 # CELL KINDS
 # Counted by master and by the name prefix that each tool gives its cells.
+proc cell_kind {inst} {
+  set master [$inst getMaster]
+  set name [plain_name [$inst getName]]
+  if {[$master isBlock]} {
+    return macro
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    return physical
+  } elseif {[regexp {^spare_} $name]} {
+    return [expr {[regexp {^TIE} [$master getName]] ? "spare_tie" : "spare"}]
+  } elseif {[regexp {^TIE} [$master getName]]} {
+    return tie
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf|cfg_clk_delay|macro_clock|leaf_run)} $name]} {
+    return clock
+  } elseif {[regexp {^hold\d} $name]} {
+    return hold
+  } elseif {[regexp {^(input|output)\d} $name]} {
+    return port
+  } elseif {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout)\d} $name]} {
+    return design_repair
+  } elseif {[regexp {^(rebuffer|split|clone|gate)\d} $name]} {
+    return setup_repair
+  } elseif {[regexp {^scan_lockup} $name]} {
+    return scan
+  }
+  return logic
+}
+
 proc report_cell_kinds {stage} {
   set kinds {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set name [plain_name [$inst getName]]
-    if {[$master isBlock]} {
-      set kind macro
-    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      set kind physical
-    } elseif {[regexp {^TIE} [$master getName]]} {
-      set kind tie
-    } elseif {[regexp {^(clkbuf|clkload|delaybuf|cfg_clk_delay|macro_clock|leaf_run)} $name]} {
-      set kind clock
-    } elseif {[regexp {^hold\d} $name]} {
-      set kind hold
-    } elseif {[regexp {^(input|output)\d} $name]} {
-      set kind port
-    } elseif {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout)\d} $name]} {
-      set kind design_repair
-    } elseif {[regexp {^(rebuffer|split|clone|gate)\d} $name]} {
-      set kind setup_repair
-    } elseif {[regexp {^scan_lockup} $name]} {
-      set kind scan
-    } else {
-      set kind logic
-    }
-    dict incr kinds $kind
+    dict incr kinds [cell_kind $inst]
   }
   set line "CELLS $stage"
-  foreach kind {logic clock hold setup_repair design_repair port tie scan physical macro} {
+  foreach kind {logic clock hold setup_repair design_repair port tie spare spare_tie scan physical macro} {
     append line " $kind " [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
   }
   puts $line
