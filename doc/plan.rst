@@ -293,8 +293,9 @@ The data flow sets the macro places:
   region and inversion ports in the middle, all on M4 and M6; ``lw_*`` on the east edge on M4 and
   M6; ``s_axi_*``, clocks and resets on the north edge on M5, with the clocks and resets in the
   middle; scan on the south edge on M5. The flow writes the pin order for hand-off.
-- Signals route on M1 to M7. Every third M7 track across the whole die is blocked for the block's
-  shapes, so the chip's north-south buses can use it.
+- Signals route on M2 to M7, within the M1 to M7 that the specification allows, since M1 holds
+  the cells' own shapes and the supply rails. Every third M7 track across the whole die is blocked
+  for the block's shapes, so the chip's north-south buses can use it.
 
 Power grid
 ----------
@@ -524,3 +525,35 @@ apart along its edge, so the place stage now gives one tie to each run of neighb
 (flow/pnr/ties.tcl), cut at 16 pins or at a gap of more than 1 um (``tie_run_loads``,
 ``tie_run_gap``). A run of 16 pins spans 2.2 um, and its tie stands just outside the macro halo
 beside it. That makes 32 ties in place of 470.
+
+Metal-only changes
+------------------
+
+After release 1.3 a change reaches the block as a new route between existing cells, made from the
+islands. The cells and their places stay as they are, fill, taps and tie cells included, and so do
+the supply grid and the pins. A change may redraw only signal and clock wiring:
+
+- M2 to M7 and the vias V1 to V6 may change. Every third M7 track stays free for the chip.
+- Nothing below V1 (the cells' own layers and M1) and nothing on the supply grid (the M1 and M2
+  rails, the M8 and M9 straps and their vias) may change.
+
+A spare gate is used by moving its inputs from the island's tie net (``spare_iNN_lowK``) to the
+signals of the change, and by routing its output, which is left open, to the loads. An input that
+must stay low keeps its tie. An input that must be high takes the output of one of the island's
+inverters whose input stays tied low, since the islands hold no TIEHI cell. A tie that loses all its
+loads is left in place.
+
+A spare flop's clock pin is tied low as well, so the tree never sees it. To use it, the change
+moves the clock pin to the nearest leaf net of core_clk (driven by a ``clkbuf_leaf_*`` or
+``leaf_run_*`` buffer) and routes a short branch from that net. The leaf's other sinks then see a
+little more load and wire, and the new flop is clocked by its distance from the leaf's wire; the
+figures are in runs/closure_fifth.rst. The flop's data cone, and every path that it launches, must
+then be timed again at the fast corner for hold, because it was placed with no tree in view. The
+island's BUFx3 can serve as a hold delay before the flop's D pin. Sign-off is run again on the
+changed database with the same limits, and its [frozen] table holds the base layers.
+
+The spare flops are not on any scan chain, and adding one would change the chains' lengths and the
+test patterns. A flop taken into use is therefore neither controlled nor observed by scan. Faults
+in its data cone are seen only where they reach a scanned flop or an output, and its own stuck-at
+faults go untested. The test team must list such a flop and its cone as untested, or cover it with
+a functional pattern.

@@ -122,3 +122,12 @@ layout-picture:
 	cd $(PNR_DIR) && $(PNR_ENV) IMAGE_DB=$(abspath $(LAYOUT_DB)) IMAGE_OUT=$(abspath doc/layout.png) IMAGE_RESOLUTION=0.3 \
 	  xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -no_init -gui $(abspath $(PNR_FLOW)/image.tcl) > layout_picture.log 2>&1
 	@test -s doc/layout.png || { tail -5 $(PNR_DIR)/layout_picture.log; exit 1; }
+
+# The islands picture, from the same database, at 0.4 um a pixel.
+.PHONY: spares-picture
+spares-picture:
+	@test -n "$(LAYOUT_DB)" || { echo "spares-picture: no placed or routed database"; exit 1; }
+	@command -v xvfb-run > /dev/null || { echo "spares-picture: needs xvfb-run (apt-get install xvfb xauth)"; exit 1; }
+	cd $(PNR_DIR) && $(PNR_ENV) IMAGE_DB=$(abspath $(LAYOUT_DB)) IMAGE_OUT=$(abspath doc/spares.png) IMAGE_RESOLUTION=0.4 \
+	  xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -no_init -gui $(abspath $(PNR_FLOW)/image_spares.tcl) > spares_picture.log 2>&1
+	@test -s doc/spares.png || { tail -5 $(PNR_DIR)/spares_picture.log; exit 1; }
