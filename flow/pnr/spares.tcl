@@ -385,6 +385,9 @@ while {$worst_reach > $spare_reach - $spare_slack} {
   lassign [flop_reach] worst_reach worst
 }
 
+# Supplies are joined before the gates are made dont_touch, since
+# global_connect leaves a dont_touch instance as it is.
+global_connect
 foreach inst $gates {
   $inst setDoNotTouch 1
 }
@@ -401,5 +404,4 @@ puts [format "SPARES worst reach %.1f um to a spare flop at %s, from %d points o
   $worst_reach [join $worst ,] [llength $samples]]
 report_cell_kinds spares
 
-global_connect
 write_db $build_dir/3_spares.odb
