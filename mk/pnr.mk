@@ -112,22 +112,22 @@ check-floorplan-selftest: $(CHECK_ODB)
 	  { cat $(PNR_DIR)/selftest_check.log; echo "check-floorplan-selftest: failed for another reason"; exit 1; }
 	@echo "check-floorplan-selftest: the moved pin was caught"
 
-# LAYOUT PICTURE
-# The README's picture, from the latest stage that exists, at 0.3 um a pixel.
+# LAYOUT PICTURES
+# The README's pictures, from the latest stage that exists: the layout at
+# 0.3 um a pixel and the spare-cell islands at 0.4.
 LAYOUT_DB = $(lastword $(wildcard $(PNR_DIR)/3_place.odb $(PNR_DIR)/6_final.odb))
-.PHONY: layout-picture
-layout-picture:
-	@test -n "$(LAYOUT_DB)" || { echo "layout-picture: no placed or routed database"; exit 1; }
-	@command -v xvfb-run > /dev/null || { echo "layout-picture: needs xvfb-run (apt-get install xvfb xauth)"; exit 1; }
-	cd $(PNR_DIR) && $(PNR_ENV) IMAGE_DB=$(abspath $(LAYOUT_DB)) IMAGE_OUT=$(abspath doc/layout.png) IMAGE_RESOLUTION=0.3 \
-	  xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -no_init -gui $(abspath $(PNR_FLOW)/image.tcl) > layout_picture.log 2>&1
-	@test -s doc/layout.png || { tail -5 $(PNR_DIR)/layout_picture.log; exit 1; }
 
-# The islands picture, from the same database, at 0.4 um a pixel.
-.PHONY: spares-picture
+define picture
+	@test -n "$(LAYOUT_DB)" || { echo "$(1): no placed or routed database"; exit 1; }
+	@command -v xvfb-run > /dev/null || { echo "$(1): needs xvfb-run (apt-get install xvfb xauth)"; exit 1; }
+	cd $(PNR_DIR) && $(PNR_ENV) IMAGE_DB=$(abspath $(LAYOUT_DB)) IMAGE_OUT=$(abspath $(2)) IMAGE_RESOLUTION=$(4) \
+	  xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -no_init -gui $(abspath $(PNR_FLOW)/$(3)) > $(1).log 2>&1
+	@test -s $(2) || { tail -5 $(PNR_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: layout-picture spares-picture
+layout-picture:
+	$(call picture,layout-picture,doc/layout.png,image.tcl,0.3)
+
 spares-picture:
-	@test -n "$(LAYOUT_DB)" || { echo "spares-picture: no placed or routed database"; exit 1; }
-	@command -v xvfb-run > /dev/null || { echo "spares-picture: needs xvfb-run (apt-get install xvfb xauth)"; exit 1; }
-	cd $(PNR_DIR) && $(PNR_ENV) IMAGE_DB=$(abspath $(LAYOUT_DB)) IMAGE_OUT=$(abspath doc/spares.png) IMAGE_RESOLUTION=0.4 \
-	  xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -no_init -gui $(abspath $(PNR_FLOW)/image_spares.tcl) > spares_picture.log 2>&1
-	@test -s doc/spares.png || { tail -5 $(PNR_DIR)/spares_picture.log; exit 1; }
+	$(call picture,spares-picture,doc/spares.png,image_spares.tcl,0.4)

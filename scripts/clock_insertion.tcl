@@ -6,12 +6,6 @@ set_thread_count [expr {min(2, $threads)}]
 # CLOCK_INSERTION_SPEF set, the parasitics come from that file. Without it they
 # are estimated from placement with the clock wires on M5, as the tree stage
 # does. CLOCK_INSERTION_DIR, when set, gets the sink and net tables.
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 
 set odb [file normalize [setting CLOCK_INSERTION_ODB $build_dir/6_final.odb]]
 set spef [setting CLOCK_INSERTION_SPEF {}]
@@ -39,17 +33,6 @@ if {$spef ne {}} {
 }
 set block [ord::get_db_block]
 set scene [lindex [sta::scenes] 0]
-
-proc ps {seconds} {
-  return [expr {$seconds * 1e12}]
-}
-
-proc mean {values} {
-  if {[llength $values] == 0} {
-    return 0.0
-  }
-  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
-}
 
 # SINKS
 # The registers and their latency as sign-off measures them, midway between

@@ -6,12 +6,6 @@ set_thread_count [expr {min(4, $threads)}]
 # the directory for the tables. With HOLD_STACK_SPEF set, the parasitics are
 # read from that file in place of the placement estimate, which lets a routed
 # database be measured the same way.
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 
 set odb [file normalize [setting HOLD_STACK_ODB $build_dir/4_cts.odb]]
 set out_dir [file normalize [setting HOLD_STACK_DIR $build_dir/hold_stack]]

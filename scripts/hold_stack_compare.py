@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import os
 import sys
+
+from stack_tables import InputError, number, percentile, table_lines
 
 TREE_COLUMNS = ["endpoint", "role", "slack", "startpoint", "launch_clock", "capture_clock",
                 "arrival", "required", "hold_time"]
@@ -10,32 +11,9 @@ PERCENTILES = [1, 5, 10, 50, 90, 99]
 NEAR_ZERO = 30.0
 
 
-class InputError(Exception):
-    pass
-
-
-def number(text, path, line_number):
-    try:
-        value = float(text)
-    except ValueError:
-        raise InputError(f"{path}:{line_number}: '{text}' is not a number")
-    if not math.isfinite(value):
-        raise InputError(f"{path}:{line_number}: '{text}' is not a finite number")
-    return value
-
-
-def open_lines(path):
-    if not os.path.isfile(path):
-        raise InputError(f"{path}: no such file")
-    with open(path) as handle:
-        return handle.read().split("\n")
-
-
 # TABLES FROM HOLD_STACK.TCL
 def read_tree(path):
-    lines = open_lines(path)
-    if lines[-1] == "":
-        lines.pop()
+    lines = table_lines(path)
     if not lines or lines[0].split("\t") != TREE_COLUMNS:
         raise InputError(f"{path}:1: the header is not {' '.join(TREE_COLUMNS)}")
     rows = {}
@@ -60,9 +38,7 @@ def read_tree(path):
 # "slack min ROLE PORT SLACK_NS ENDPOINT STARTPOINT", and the file ends with an
 # "end" record, so a cut file is refused.
 def read_signoff(path):
-    lines = open_lines(path)
-    if lines[-1] == "":
-        lines.pop()
+    lines = table_lines(path)
     rows = {}
     ended = False
     for line_number, line in enumerate(lines, start=1):
@@ -94,13 +70,6 @@ def read_signoff(path):
 
 
 # STATISTICS
-def percentile(ordered, share):
-    position = share / 100.0 * (len(ordered) - 1)
-    low = math.floor(position)
-    high = min(low + 1, len(ordered) - 1)
-    return ordered[low] + (ordered[high] - ordered[low]) * (position - low)
-
-
 def is_scan_input(endpoint):
     return endpoint.endswith("/SI")
 

@@ -7,12 +7,6 @@ set_thread_count [expr {min(4, $threads)}]
 # read from that file at the slow corner and the clocks are propagated, as at
 # sign-off. Without it the placement estimate is used on ideal clocks, as the
 # place stage sees the design when it repairs slew and load.
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 
 set odb [file normalize [setting REPAIR_STACK_ODB $build_dir/3_place.odb]]
 set table [file normalize [setting REPAIR_STACK_TSV $build_dir/repair_stack/place.tsv]]

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import math
-import os
 import sys
+
+from stack_tables import InputError, number, percentile, table_lines
 
 COLUMNS = ["net", "driver", "master", "kind", "driver_slew", "driver_slew_limit", "load_slew", "load_slew_limit",
            "load_pin", "loads", "capacitance", "max_capacitance", "load_pins"]
@@ -11,28 +12,9 @@ PERCENTILES = [50, 90, 99]
 MARGINS = [0, 5, 10, 15, 20]
 
 
-class InputError(Exception):
-    pass
-
-
-def number(text, path, line_number):
-    try:
-        value = float(text)
-    except ValueError:
-        raise InputError(f"{path}:{line_number}: '{text}' is not a number")
-    if not math.isfinite(value) or value < 0.0:
-        raise InputError(f"{path}:{line_number}: '{text}' is not a finite figure of zero or more")
-    return value
-
-
 # TABLES FROM REPAIR_STACK.TCL
 def read_table(path):
-    if not os.path.isfile(path):
-        raise InputError(f"{path}: no such file")
-    with open(path) as handle:
-        lines = handle.read().split("\n")
-    if lines[-1] == "":
-        lines.pop()
+    lines = table_lines(path)
     if not lines or lines[0].split("\t") != COLUMNS:
         raise InputError(f"{path}:1: the header is not {' '.join(COLUMNS)}")
     rows = {}
@@ -42,7 +24,7 @@ def read_table(path):
             raise InputError(f"{path}:{line_number}: {len(fields)} fields in place of {len(COLUMNS)}")
         row = dict(zip(COLUMNS, fields))
         for column in NUMBERS:
-            row[column] = number(row[column], path, line_number)
+            row[column] = number(row[column], path, line_number, least=0.0)
         for column in ("load_slew_limit", "max_capacitance"):
             if row[column] == 0.0:
                 raise InputError(f"{path}:{line_number}: {column} is zero")
@@ -60,13 +42,6 @@ def read_table(path):
 
 
 # STATISTICS
-def percentile(ordered, share):
-    position = share / 100.0 * (len(ordered) - 1)
-    low = math.floor(position)
-    high = min(low + 1, len(ordered) - 1)
-    return ordered[low] + (ordered[high] - ordered[low]) * (position - low)
-
-
 def print_distribution(groups):
     print(f"{'group':<34}{'count':>7}" + "".join(f"{'p' + str(p):>8}" for p in PERCENTILES) + f"{'max':>8}")
     for name, values in groups:

@@ -14,6 +14,26 @@ proc kit_files {pattern} {
   return $found
 }
 
+# An environment variable that is set and not empty, or the default.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Report figures: seconds to picoseconds, and the mean of a list.
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+proc mean {values} {
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
 # LEF
 proc read_physical {} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
