@@ -27,6 +27,65 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "ROUTE-FIX [llength $markers] markers in 5_route_drc.rpt"
 
+# MARKERS THAT THE ROUTER MISSED
+# The router's last report can miss an M1 spacing fault between two objects
+# that a fresh check of the written database finds. In the first release 1.3
+# build two such markers, between the pins of one A2O1A1Ixp33 and the wire of
+# its neighbour, failed sign-off with none in 5_route_drc.rpt, while sign-off
+# passed the 746 markers that the same check found on M2 to M6. So the whole
+# die is checked again, and each M1 marker with two or more sources joins the
+# list.
+proc check_markers {file} {
+  set found {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set current $type
+      set sources 0
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> names]} {
+      set sources [llength $names]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      if {$sources >= 2 && $layer eq "M1"} {
+        lappend found [list $current $layer $x0 $y0 $x1 $y1]
+      }
+    } elseif {[string trim $line] ne ""} {
+      close $channel
+      error "unparsed line in $file: $line"
+    }
+  }
+  close $channel
+  return $found
+}
+
+# The check runs in sessions of their own, one for each of eight strips of the
+# die overlapping by 1 um, since one check of the whole die grew past 35 GB.
+proc check_database {odb name} {
+  set die [$::block getDieArea]
+  set strips 8
+  set width [expr {([$die dx] + $strips - 1) / $strips}]
+  set overlap [dbu 1.0]
+  set found {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set x0 [expr {max([$die xMin], [$die xMin] + $strip * $width - $overlap)}]
+    set x1 [expr {min([$die xMax], [$die xMin] + ($strip + 1) * $width + $overlap)}]
+    set script $::report_dir/$name.$strip.tcl
+    set channel [open $script w]
+    puts $channel "source [file join $::pnr_dir setup.tcl]"
+    puts $channel "read_physical"
+    puts $channel "read_db $odb"
+    puts $channel "set_thread_count 6"
+    puts $channel "drt::check_drc -box {$x0 [$die yMin] $x1 [$die yMax]} -output_file $::report_dir/$name.$strip.rpt"
+    close $channel
+    exec openroad -no_splash -exit $script > $::report_dir/$name.$strip.log 2>@1
+    lappend found {*}[check_markers $::report_dir/$name.$strip.rpt]
+  }
+  return $found
+}
+
+set checked [check_database [file join $build_dir 5_route.odb] 5_2_check_drc]
+lappend markers {*}$checked
+puts "ROUTE-FIX [llength $checked] M1 markers between two objects in 5_2_check_drc.*.rpt"
+
 # TIE CELLS
 # TIEHIx1 of the R flavour breaks LIG.LISD.S.7 and V0.S.1 inside its own
 # layout (the kit's DRC deck on the cell alone), and the L flavour, of the
@@ -299,8 +358,13 @@ foreach marker $markers {
     foreach entry $entries {
       lassign $entry left right inst
       set box [$inst getBBox]
-      if {$done || [dict exists $moved $inst] || $left > $mx1 + $site || $right < $mx0 - $site
-          || [$box yMin] > $my1 || [$box yMax] < $my0} {
+      if {$done || $left > $mx1 + $site || $right < $mx0 - $site || [$box yMin] > $my1 || [$box yMax] < $my0} {
+        continue
+      }
+      # two markers of one pair of pins share the move
+      if {[dict exists $moved $inst]} {
+        puts [format "ROUTE-FIX %s on %s at (%.3f, %.3f): %s already moved" $type $layer $x0 $y0 [$inst getName]]
+        set done 1
         continue
       }
       set away [expr {($left + $right) / 2 < $centre ? -1 : 1}]
@@ -351,13 +415,21 @@ if {$rerouted > 0} {
 }
 set violations [expr {$rerouted > 0 ? [drt::detailed_route_num_drvs] : [llength $markers]}]
 set antennas [check_antennas -report_file $report_dir/5_2_antennas.rpt]
+global_connect
+write_db $build_dir/5_2_route.odb
+
+# The written database is checked again, since the router's view of its own
+# work is what missed the markers.
+if {[llength $checked] > 0} {
+  set left [check_database [file join $build_dir 5_2_route.odb] 5_2_check_drc_after]
+  puts "ROUTE-FIX [llength $left] M1 markers between two objects left in 5_2_check_drc_after.*.rpt"
+  incr violations [llength $left]
+}
 puts "DRC route-fix $violations violations"
 puts "ANTENNA route-fix $antennas violations"
 
 # Timing is read at the final stage, from extracted parasitics.
 puts "RUNTIME route-fix [expr {[clock seconds] - $start}] s"
-global_connect
-write_db $build_dir/5_2_route.odb
 if {$violations > 0 || $antennas > 0} {
   error "$violations routing and $antennas antenna violations left"
 }
