@@ -344,6 +344,41 @@ The macro figure counts, for each macro, its own Liberty power (about 3.9 mW) pl
 specification's 1.5 mW, which sign-off adds. Both rest on typical-only views. The worst drop lies
 beside the commit macros, where rows are fed from one side.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3, which is not yet signed off, is the last release that changes the base layers. Its
+database carries 81 spare-cell islands for later fixes, each of two spare flops (DFFHQNx2), two
+inverters, a BUFx3, two NAND2, one each of NOR2, AOI21, AOI22, OAI21, OAI22 and XOR2, and two TIELO
+cells of its own. Every spare is named ``spare_iNN_*``, where NN is the island. Every point of the
+standard-cell area outside the macro halos lies within 15 um of a spare flop. doc/spares.png shows
+the islands, and doc/plan.rst (Spare cells, Metal-only changes) derives the mix and the spacing.
+
+A metal-only change to the block is made on its final database and follows these rules:
+
+- It may change the signal and clock wiring on M2 to M7 and the vias V1 to V6. It never changes a
+  cell, a cell's place, the M1 layer, the supply rails on M1 and M2, the M8 and M9 straps or the
+  pins. Every third M7 track stays free for the chip, as below.
+- A spare gate's input leaves its tie net (``spare_iNN_lowK``) and joins the change's signal. An
+  input that must stay low keeps its tie, and a high level comes from a spare inverter whose input
+  stays tied. Outputs are open until the change routes them.
+- A spare flop's clock pin is tied low. To use the flop, the change moves the pin to the nearest
+  free-running leaf net of core_clk (``clknet_leaf_*_core_clk_regs``, driven by a ``clkbuf_leaf_*``
+  buffer) and routes a stub from that net's nearest register. The leaves behind clock gates are not
+  used. On the database of the fifth closure run (runs/closure_fifth.rst) the nearest leaf lies 0.2
+  to 12.3 um from a spare flop, the leaf's other registers move by at most 2.4 ps and the new flop
+  is clocked within -1.0 to +2.3 ps of its leaf's mean, so the tree and its skew need no rework.
+  Hold is the risk: the new flop's clock arrives 9 to 34 ps after the tree's earliest register at
+  FF, so its data cone must be timed for hold at FF, and a short path can take the island's BUFx3 as
+  a delay.
+- The spare flops are on no scan chain, and the chains keep 1,400 or 1,401 flops. A flop taken into
+  use is neither controlled nor observed by scan, so the test team loses its stuck-at faults and
+  sees faults in its data cone only where they reach a scanned flop. Such a flop must be listed as
+  untested, or covered by a functional pattern.
+
+The chip team gets a new GDS, netlist, SPEF and timing views after such a change, and the block is
+signed off again with the same limits and with its base layers held unchanged.
+
 M7 reservation
 --------------
 

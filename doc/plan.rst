@@ -451,6 +451,65 @@ rising edge with SE held high, so the registers behind a gate have no hold check
 functional mode times the shift inputs too, and within 1.6 ps of the shift mode where both do, so
 the functional repair covers them.
 
+Design-repair margin
+--------------------
+
+Repair at placement works on the placement estimate, and it carries a margin of 20%
+(``repair_margin``) on the slew and load limits, so that a net repaired there still meets its limit
+on extracted parasitics. It leaves 3,464 design-repair cells, most of the 4,093 in the routed
+database. We measured the growth that the margin must cover, net by net, on the release 1.3 build,
+since release 1.2's database was no longer at hand:
+
+- scripts/repair_stack.tcl lists every net with its driver, its loads, the worst slew at a load pin
+  and the load capacitance, each with the limit that the timer applies there. It ran once on
+  3_place.odb with the placement estimate at SS on ideal clocks, as repair sees the design, and
+  once on 6_final.odb with sign-off's SS parasitics and propagated clocks.
+- scripts/repair_stack_compare.py keeps the 47,569 nets that have the same driver and loads in both,
+  and divides each net's share of its limit at sign-off by its share at placement.
+
+.. list-table:: Growth from placement to sign-off, as a share of the limit (release 1.3 build)
+   :header-rows: 1
+
+   * - Figure
+     - Nets
+     - 50th
+     - 90th
+     - 99th
+     - Largest
+   * - load capacitance, all nets
+     - 47,569
+     - 0.993
+     - 1.094
+     - 1.347
+     - 24.6
+   * - load capacitance, within 40% of the limit at placement
+     - 2
+     - 1.037
+     - 1.057
+     - 1.062
+     - 1.062
+   * - worst load-pin slew, all nets
+     - 47,569
+     - 1.005
+     - 1.090
+     - 1.329
+     - 7.01
+   * - worst load-pin slew, within 40% of the limit at placement
+     - 147
+     - 0.991
+     - 1.127
+     - 1.252
+     - 1.281
+
+The largest ratios belong to short nets far below their limits, which stay far below them. Near a
+limit, slew binds: a net repaired to exactly 80% of its limit ends at 80% times its growth, and the
+worst growth there (1.281, a NOR2xp67 output) needs a margin of 21.9% to stay within the limit.
+At 20%, ten nets end above 80% of their limits at sign-off and none above the limit. The worst
+slew in the release 1.3 sign-off is 304.7 ps against 320 ps. The measurement therefore gives no
+room for a smaller margin, and we keep 20% for this release. The nets that later stages rewired
+(9,847 with other loads, 1,752 new) and the 1,148 nets whose loads carry no slew limit in the timer
+(macro inputs and output ports) are not measured.
+
 Spare cells
 -----------
 
@@ -503,10 +562,11 @@ The count and the spread set the island pitch together:
   the spares stay under 1.9% of the logic cells (``spare_share_max``), which leaves room below the
   2% ceiling. That adds 6 islands, for 81 islands and 1,053 spares (1.94%).
 
-An island is two rows high and about 3.3 um long. Its two flops stand at the island's point, one in
-each row, with the gates on the side towards the middle of the core. Islands are placed fixed and
-clear of the taps, so that no later legalization moves them, and they take 1.1% of the cell area,
-so the port registers and the cells that later repairs add keep their room. The island check
+An island is two rows high (0.54 um) and 3.2 to 4.3 um long. Its two flops stand at the island's
+point, one in each row, with the gates on the side towards the middle of the core. Islands are
+placed fixed and clear of the taps, so that no later legalization moves them. With their ties they
+take 128 um2, 1.5% of the cell area and 0.6% of the core at placement, so the port registers and
+the cells that later repairs add keep their room. The island check
 (scripts/check_spares.tcl) holds the placed and the final database to this section.
 
 Each island's 29 inputs are tied low through its own two TIELO cells, 16 inputs to a tie at most,
@@ -544,8 +604,10 @@ inverters whose input stays tied low, since the islands hold no TIEHI cell. A ti
 loads is left in place.
 
 A spare flop's clock pin is tied low as well, so the tree never sees it. To use it, the change
-moves the clock pin to the nearest leaf net of core_clk (driven by a ``clkbuf_leaf_*`` or
-``leaf_run_*`` buffer) and routes a short branch from that net. The leaf's other sinks then see a
+moves the clock pin to the nearest free-running leaf net of core_clk (``clknet_leaf_*_core_clk_regs``,
+driven by a ``clkbuf_leaf_*`` buffer) and routes a short branch from that net's nearest register
+clock pin. The leaves behind a clock gate (``leaf_run_*`` and the line buffer's) carry a gated
+clock and are not used. The leaf's other sinks then see a
 little more load and wire, and the new flop is clocked by its distance from the leaf's wire; the
 figures are in runs/closure_fifth.rst. The flop's data cone, and every path that it launches, must
 then be timed again at the fast corner for hold, because it was placed with no tree in view. The

@@ -160,3 +160,13 @@ Open items
   192 windows, all without a marker; the others were never judged (runs/closure_fourth.rst,
   DRC coverage).
 - The kit has no antenna rules, so the antenna check has nothing to judge.
+
+Release 1.3
+-----------
+
+Release 1.3 is not yet signed off, and release 1.2 remains the release. Its first clean build at
+5e17de7 (runs/closure_fifth.rst) failed sign-off on the spare gates' open supply pins and on two M1
+spacing markers that the router's own report missed. Both are fixed in the flow, and the next clean
+build will be the release.
+On its database the sign-off deck judged 113 of the die's 228 windows over three draws, none with a
+marker, and none of the 36 windows that release 1.2 left.

@@ -208,3 +208,15 @@ an estimate. Records of the runs are beside this file.
      - 67,351
      - 9,378 (sign-off figure)
      - closure_fourth.rst, signoff.csv
+   * - fifth closure run: spare-cell islands and shared ties, ``make signoff`` from an empty build
+       with --record; SIGNOFF FAIL on grid, ir and routing
+     - 5e17de7
+     - GDS, views, ``make signoff`` with --record
+     - +7.2 (sign-off)
+     - 0
+     - +29.1 slow, +0.8 fast
+     - 0
+     - router 0; sign-off routing 2 M1 markers; sign-off DRC 0 judged
+     - 66,887 (and 1,215 spares and spare ties)
+     - 9,484 (sign-off figure)
+     - closure_fifth.rst

@@ -9,6 +9,46 @@ eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
+## Release 1.3, not yet signed off
+
+Release 1.2 (below) is still the signed-off release. Release 1.3 adds what a chip team needs
+once the base layers are frozen: 81 spare-cell islands for metal-only changes, shared tie cells on
+the macro pins that the design holds constant, and the island check. The RTL, the testbench, the
+outline, the pins and the scan chains' lengths are unchanged. doc/plan.rst derives the spares
+(Spare cells), the tie sharing (Tie cells), the repair margin (Design-repair margin) and how a
+metal-only change uses an island (Metal-only changes), and doc/integration.rst gives the chip
+team's part.
+
+![Spare-cell islands, fifth closure run](doc/spares.png)
+
+The first clean build of release 1.3, `make signoff SIGNOFF_RECORD=1` at 5e17de7 (fifth closure
+run, runs/closure_fifth.rst), passed the flow and every own check, the island check among them,
+but the command step gave SIGNOFF FAIL on three checks:
+
+- grid and ir: the 891 spare gates' supply pins were on no net, because the spares stage made them
+  dont_touch before it joined the supplies. Fixed in 7b6fc31.
+- routing: two M1 spacing markers between one cell's pins and a neighbouring wire, which the
+  router's own report missed. Route-fix now checks the written database again and moves a cell
+  beside each such marker (8e0ac06).
+
+A second clean build, at 7b6fc31, matched the first through global routing (the same cells and
+timing), with no spare supply pin left open. It was stopped in detailed routing, since it lacked
+the route-fix change and could not end before this hand-in. The route-fix change was tried on the
+first build's routed database instead (runs/closure_fifth.rst, Second build and route-fix trial).
+The next clean `make signoff` at the head of main is to be release 1.3.
+
+| Target of release 1.3 | Release 1.2 | Fifth closure run (5e17de7) | Status |
+|---|---|---|---|
+| spare cells, 1% to 2% of the placed logic cells, spread rule met, island check passing | none | 1,053 spares, 1.94% of 54,158; worst reach 13.42 um against 15 um; island check 7 of 7 on both databases, its self-test failing on its bad input | met in that run |
+| tie cells on constant macro pins, at most 100 | 470 | 32 | met in that run |
+| routed cells without fill and spares, below 67,351 | 67,351 | 66,887, with 1,053 spares and 162 spare ties beside them | met in that run |
+| hold buffers, at most 2,000 | 1,650 | 1,640 | met in that run |
+| setup and hold at every corner in both modes, at or above zero | setup SS +16.0 ps, hold FF +3.1 ps | setup SS +7.2 ps, hold FF +0.8 ps | met in that run |
+| power at TT on the workload, at most 60.6 mW, spares' leakage given | 60.59 mW | 60.58 mW; spares and their ties leak 0.115 uW at TT | met in that run |
+| static IR drop, at most 2% on each rail | 1.59% / 1.87% | not measured: the check stopped on the spare gates' open supply pins | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (grid, ir, routing) | open |
+| DRC windows judged | 192 of 228 over 12 draws | 113 of 228 over 3 draws, 0 judged markers; none of the 36 windows left by release 1.2 drawn; the draws stopped with the run's failure | open |
+
 ## Release 1.2
 
 The design is signed off. Release 1.2 is the database of the fourth closure run
@@ -96,23 +136,27 @@ wide leaves of gated clocks that the clock-tree stage now cuts. The third closur
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the lock comparison, the
-flow through global placement, the early sign-off on the placed database, the floorplan and scan
-check, the cell audit and the self-tests of the project's own checks, with the testbench, coverage
-and mutants through the sign-off command beside them, and closes with a line `N passed, N failed`.
-It took 11.1 minutes on a clean checkout of 226bde4 while the release build shared the machine.
+flow through the spares stage, the early sign-off on that database, the floorplan and scan check,
+the island check, the cell audit and the self-tests of the project's own checks, with the
+testbench, coverage and mutants through the sign-off command beside them, and closes with a line
+`N passed, N failed`. `.ci/run` took 20.4 minutes with an empty HOME on a clean checkout of
+8e0ac06, with 8 of 8 passed, while a route-fix trial shared the machine (12.6 minutes at 5e17de7
+beside a release build).
 
 | Target | What it does |
 |---|---|
 | `make kit` | restricted copy of the kit's cell LEF and Liberty under build/kit |
 | `make synth` | synthesis on the restricted list (build/synth/midships_stb.v) |
-| `make place-global`, `make place` | floorplan, power grid, scan swap, global and detailed placement, tie cells and port buffers |
+| `make place-global`, `make spares`, `make place` | floorplan, power grid, scan swap and global placement; spare-cell islands; detailed placement, shared tie cells and port buffers |
 | `make cts`, `make scan-reorder`, `make cts-repair` | clock tree; scan chains stitched again to follow it; timing repair after the tree |
 | `make route-global`, `make route` | global route with repair, detailed route |
 | `make route-fix` | the scripted ECO on the routed database: last router markers, tie-high flavour, slew and hold repair on extracted parasitics |
 | `make final` | fill, GDS and extracted timing |
 | `make views` | hand-off views: GDS, LEF, Liberty (late and early) and SPEF per corner, netlist, SDC per mode, pin order, cell audit |
 | `make check-lef`, `make check-liberty` | the LEF against the pin order and the M7 reservation, the Liberty models against flat timing (each with a `-selftest`) |
-| `make signoff` | the whole level from the sources, the sign-off command and the project's own checks (`SIGNOFF_RECORD=1` records the figures in runs/signoff.csv) |
+| `make check-spares`, `make check-spares-selftest` | the island check on a placed or final database (`CHECK_SPARES_DB`), and its self-test on a copy with one spare input cut from its tie |
+| `make layout-picture`, `make spares-picture` | doc/layout.png and doc/spares.png from the latest placed or routed database |
+| `make signoff` | the whole level from the sources, then the sign-off command beside the project's own checks, ten steps (`SIGNOFF_RECORD=1` records the figures in runs/signoff.csv) |
 | `make bench` | the testbench, every run, on the RTL |
 | `make model` | the two Murphi models (outside CI) |
 | `make ci` | everything CI runs |
