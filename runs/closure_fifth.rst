@@ -499,7 +499,16 @@ reports, in a folder of its own::
     ANTENNA route-fix 0 violations
     RUNTIME route-fix 4541 s
 
-ROUTING_SIGNOFF
+The final stage (flow/pnr/finish.tcl) then ran on that database in the same folder and read the
+same timing as this run (setup +5.4 ps slow, hold +0.8 ps fast), and the sign-off command's routing
+check alone passed on it (``signoff run signoff/midships_stb.toml --only routing --out
+build/routing_check``, 763 s)::
+
+    PASS  routing      6 of 6 items passed, 763 s
+    rules pass 0 violations
+
+That database still has the spare gates' open supply pins, since it comes from this run's
+placement, so the other checks were not run on it.
 
 The incremental detailed route passes over the whole die, and it took 40 minutes for five nets,
 with the second build sharing the machine for half of it. Each strip of the check took one to
@@ -511,7 +520,8 @@ killed out of memory beside the second build's routing, and the whole-die check 
 Not run
 -------
 
-- No clean build has yet run with both fixes, so release 1.3 is not signed off.
+- No clean build has yet run with both fixes, so release 1.3 is not signed off, runs/signoff.csv is
+  still release 1.2's record, and no ``--release`` run was made.
 - The spare gates' use in a change was not tried: no input was moved off its tie and no stub was
   routed. The join trial moves only clock pins, in memory.
 - IR drop was not measured on this run, since its check stopped on the open supply pins.

@@ -7,7 +7,7 @@ early and reports the inversion, and commits retired stores in order as merged 6
 It is closed flat as one level, `midships_stb`, on a restricted ASAP7 cell list at 800 MHz, with
 eight SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Routed layout, release 1.2](doc/layout.png)
 
 ## Release 1.3, not yet signed off
 
@@ -34,7 +34,9 @@ but the command step gave SIGNOFF FAIL on three checks:
 A second clean build, at 7b6fc31, matched the first through global routing (the same cells and
 timing), with no spare supply pin left open. It was stopped in detailed routing, since it lacked
 the route-fix change and could not end before this hand-in. The route-fix change was tried on the
-first build's routed database instead (runs/closure_fifth.rst, Second build and route-fix trial).
+first build's routed database instead: it moved one cell by a site, routed five nets again and
+left no marker, and sign-off's routing check then passed on that database (runs/closure_fifth.rst,
+Second build and route-fix trial).
 The next clean `make signoff` at the head of main is to be release 1.3.
 
 | Target of release 1.3 | Release 1.2 | Fifth closure run (5e17de7) | Status |
