@@ -84,10 +84,15 @@ module region_ctrl
   assign kill_regions = rollback_effect ? kill_table[rg_rollback_region] : 4'd0;
   assign rollback_first = first_seq[rg_rollback_region];
 
+  // Held stores lie within SLOTS of the oldest one, so a region that opened more than SLOTS past it
+  // holds none of them, and the slot range from the oldest to its first number, which would wrap
+  // past the oldest, is not taken.
   logic [SLOTS-1:0] held_range;
+  logic             rollback_far;
 
   assign held_range = SLOTS'(ring_range(head_seq, rollback_first));
-  assign clear_mask = rollback_effect ? ~held_range : '0;
+  assign rollback_far = seq_distance(rollback_first, head_seq, SLOTS) > 8'(SLOTS);
+  assign clear_mask = rollback_effect && !rollback_far ? ~held_range : '0;
 
   assign release_regions = kill_regions | (retire_take ? 4'(1) << oldest : 4'd0);
 
@@ -102,8 +107,11 @@ module region_ctrl
 
   assign retire_first = first_seq[oldest];
 
+  // A region of more than SLOTS numbers cannot have all its stores held at once, so it is never
+  // complete; its slot range would wrap and name too few slots.
   assign retire_range = SLOTS'(ring_range(retire_first, rg_retire_end));
-  assign region_complete = !(|(retire_range & ~slot_complete));
+  assign region_complete = !(|(retire_range & ~slot_complete))
+                        && seq_distance(rg_retire_end, retire_first, SLOTS) <= 8'(SLOTS);
   assign recent_regions = load0_recent | load1_recent | store_recent;
 
   // A region named by an inversion report must be rolled back, so it never retires. The report's

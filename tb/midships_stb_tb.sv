@@ -1996,6 +1996,28 @@ module midships_stb_tb;
     head = seq_add(head, keep);
   endtask
 
+  // A rollback removes only the stores from the first number of the region rolled back. Here that
+  // region opens SLOTS + 1 past an older held store, which must stay.
+  task automatic far_region_rollback(inout logic [7:0] head);
+    logic [1:0]  older;
+    logic [1:0]  middle;
+    logic [1:0]  far;
+    logic [47:3] w = word(36'h4_0000_2222, 40, 0);
+
+    open_region(head, older);
+    store(head, w, 8'hff, older, store_data(3100), next_store_bundle());
+    open_region(seq_add(head, 1), middle);
+    open_region(seq_add(head, SLOTS + 1), far);
+    rollback_region(far);
+    load_expect(0, w, 8'hff, seq_add(head, 1), middle, OUTCOME_FORWARD, 0, store_data(3100));
+    ticks(4);
+    rollback_region(middle);
+    retire_region(seq_add(head, 1));
+    wait_free(seq_add(head, 1));
+    forget_stores(head, 1);
+    head = seq_add(head, 1);
+  endtask
+
   task automatic test_rollback();
     logic [1:0]  ra;
     logic [1:0]  rb;
@@ -2125,6 +2147,7 @@ module midships_stb_tb;
       // full rings with the head at four slot positions
       base = seq_add(base, 2);
       foreach (keeps[i]) full_ring_rollback(base, keeps[i]);
+      far_region_rollback(base);
     end
   endtask
 
