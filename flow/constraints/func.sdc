@@ -9,6 +9,14 @@ create_clock -name cfg_clk -period 2500 -waveform {0 1250} [get_ports cfg_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The chip may deliver the two clock pins up to 20 ps apart, either way round (integration notes,
+# Clocking). Paths between the two clocks carry that allowance on top of the 10 ps, so that hold
+# repair and sign-off hold every crossing to it; setup between them carries it too.
+set_clock_uncertainty -hold 30 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 30 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -setup 60 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 60 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
 # MODE
 # Functional mode holds the scan muxes on their data inputs.
 set_case_analysis 0 [get_ports scan_en]
