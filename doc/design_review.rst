@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the
 plan. Each fault below was shown with a failing case, and the plan was fixed before the RTL was
-written. The protocol models (doc/models.rst) also fail when the fixes of R1 to R6, R11, N1, N3,
+written. The protocol models also fail when the fixes of R1 to R6, R11, N1, N3,
 V1, T1 and T2 are taken out; each of their counterexamples is a phase of the bench run
 ``test=review``. The last column names the test or run that covers the fix. Faults found later, while the
 specification was written (N), by a second review of the changed architecture (V) and by the first

@@ -5,8 +5,8 @@ Midships-STB is the store buffer and speculative-load checker of one core. It is
 115.236 x 184.140 um on ASAP7, closed flat with eight SRAM macros inside, and it is placed in R0
 only. The load, store, region and inversion ports face the core on the west edge, the line write
 faces the cache on the east edge, the AXI4-Lite slave, clocks and resets sit on the north edge and
-scan on the south edge. What the ports do is specified in the interface specification
-(doc/interface.rst). These notes give what the chip needs to place, clock, power and time the block.
+scan on the south edge. What the ports do is specified in the interface specification.
+These notes give what the chip needs to place, clock, power and time the block.
 
 The block is signed off: release 1.2 comes from the database of the fourth closure run
 (runs/closure_fourth.rst), built from an empty build folder at 226bde4, on which the sign-off
@@ -182,28 +182,11 @@ on register leaves of the same tree, so the macros need no separate balance.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously at the pin, and each passes a two-stage
-synchronizer in its own clock domain. The logic behind a reset leaves it on the second rising edge
-of its clock after the pin rises, and its ports may transfer from the next cycle. The pin is timed
-only to the first synchronizer stage, within 1,250 ps and without clock latency, and it has no
-hold requirement.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Domain
-     - Asserted alone
-   * - ``core_rst_n``
-     - core_clk
-     - Clears slots, records, regions, pipelines and counters and sets ``st_free_seq`` to 0. Holds
-       the load, store and region readies low and the response, inversion and line-write valids
-       low. A line write that was valid is dropped. The AXI slave stays up and reads STATUS and
-       the counters as their reset values.
-   * - ``cfg_rst_n``
-     - cfg_clk
-     - Returns CTRL to its reset value and holds the AXI readies low, and ``bvalid`` and ``rvalid``
-       drop. Core traffic continues under the reset configuration.
+Both resets are active low and asserted asynchronously at the pin. ``core_rst_n`` passes a
+two-stage synchronizer in the core_clk domain and ``cfg_rst_n`` one in the cfg_clk domain. The pin
+is timed only to the first synchronizer stage, within 1,250 ps and without clock latency, and it
+has no hold requirement. The interface specification (Resets) gives the cycles in which the logic
+enters and leaves reset, the shortest pulse and what each reset does alone.
 
 Port budgets
 ------------
@@ -280,7 +263,7 @@ gated clocks run during shift. Shift runs both clock pins at 100 MHz from one te
 
 The chains are stitched by location at placement and stitched again after the clock tree, so that
 the flops of one clock leaf are consecutive and a link between leaves joins leaves close in the
-tree (doc/plan.rst, Scan). The netlist holds the final order, and the flow writes it out as
+tree (implementation plan, Scan). The netlist holds the final order, and the flow writes it out as
 build/dft/chains_tree.txt, one line per flop.
 
 .. list-table:: Chains of release 1.2
@@ -352,7 +335,7 @@ database carries 81 spare-cell islands for later fixes, each of two spare flops 
 inverters, a BUFx3, two NAND2, one each of NOR2, AOI21, AOI22, OAI21, OAI22 and XOR2, and two TIELO
 cells of its own. Every spare is named ``spare_iNN_*``, where NN is the island. Every point of the
 standard-cell area outside the macro halos lies within 15 um of a spare flop. doc/spares.png shows
-the islands, and doc/plan.rst (Spare cells, Metal-only changes) derives the mix and the spacing.
+the islands, and the implementation plan (Spare cells, Metal-only changes) derives the mix and the spacing.
 
 A metal-only change to the block is made on its final database and follows these rules:
 

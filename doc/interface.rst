@@ -258,24 +258,24 @@ rollback rewinds the count to the id rolled back (the next open reuses it).
   or rollback. The
   region's range starts at ``rg_open_seq``, which must equal the end of the previous region (0 for
   the first region after reset, or the first number of the region rolled back).
-- **Retire.** Retire always names the oldest open region and gives its end. It is accepted only when
-  every sequence number in ``[first, end)`` has had both halves accepted, no store address of the
-  region was accepted in the last four cycles, no load of the region was accepted on either port
-  in the last three cycles, and no inversion report has named the region since it opened. A region
-  named by a report must be rolled back; it never retires. ``rg_retire_ready`` is registered: it can
-  rise no earlier than the cycle after valid rises, and it is low in the cycle after a retire or a
-  rollback is accepted. After a rollback of the region the core may drop a retire request that was
-  not accepted. After retire the region's stores
-  are committable and its load records are freed. The core must not send a load or a store half
-  of a region after it has offered the region's retire.
+- **Retire.** Retire always names the oldest open region and gives its end. It is accepted in cycle
+  k only when every sequence number in ``[first, end)`` has had both halves accepted, no store
+  address of the region was accepted in cycles k-4 to k-1, no load of the region was accepted on
+  either port in cycles k-3 to k-1, and no inversion report has named the region since it opened. A
+  region named by a report must be rolled back; it never retires. ``rg_retire_ready`` is
+  registered: it can rise no earlier than the cycle after valid rises, and it is low in the cycle
+  after a retire or a rollback is accepted. After retire the region's stores are committable and its
+  load records are freed. The core must not send a load or a store half of a region after it has
+  offered the region's retire.
 - **Rollback.** ``rg_rollback_ready`` is high in every cycle outside reset. A rollback of region r
   accepted in cycle k removes, at the end of cycle k, every store from r's first sequence number to
   the newest, the records of r and every younger region, every load response and every inversion
   report of those regions that would appear in cycle k+1 or later, and closes those regions. A half
   for a removed sequence number accepted in cycle k is removed too. A rollback naming a region that
-  is not open has no effect. The core must not send a half of a removed store after cycle k. A load
-  of a removed region that is still offered after cycle k may be withdrawn (valid dropped without a
-  transfer), which is the one exception to the valid/ready rule.
+  is not open has no effect. The core must not send a half of a removed store after cycle k. After
+  cycle k the core may withdraw (drop valid without a transfer) a load or a retire of a removed
+  region that is still offered, and an open that was not accepted, because its first number may no
+  longer fit. These are the only exceptions to the valid/ready rule.
 - **Retire, rollback and open in one cycle.** Where the readies are high, all three are accepted.
   Retire acts first, then the
   rollback, which must name a region that stays open after the retire, then the open, which takes
@@ -336,7 +336,7 @@ and whose byte mask overlaps the load's. The page tag is not part of the match.
      - 0
 
 Let F be the sequence number one past the newest store freed by the end of cycle u (the value that
-``st_free_seq`` shows in cycle u+3). A load whose position gives ``pos - F > 96`` could have older
+``st_free_seq`` shows in cycle u+4). A load whose position gives ``pos - F > 96`` could have older
 stores that are not yet sent and would take the slots of held ones, so no version it finds can be
 trusted. Such a load is replayed for position too far. A core that keeps ``pos - st_free_seq`` within
 96 in the cycle of the request never sees this cause, because ``st_free_seq`` never runs ahead of F.
@@ -426,11 +426,13 @@ never retires, so the core always has the report in time to roll the region back
 Records and recovery data
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The load's bundle address goes to a single-port recovery memory of the port in cycle u+1. A store
-check reads that memory in cycle t+2. When both meet in one cycle the read wins and the write waits
-in a two-entry buffer that later reads bypass. While the buffer holds data, the port's ready is low,
-so no further write can arrive before it drains. We use two entries because ready is registered: the
-load accepted in the cycle in which the buffer fills still writes one cycle later.
+The load's bundle address goes to a single-port recovery memory of the port in cycle u+1. Only a
+store check with a hit reads, in cycle t+2, and it reads only the memory of the port whose hit it
+picks. A rollback accepted in cycle t+2 does not cancel that read. When a read and a write meet in
+one cycle the read wins and the write waits in a two-entry buffer that later reads bypass. While
+the buffer holds data, the port's ready is low, so no further write can arrive before it drains.
+We use two entries because ready is registered: the load accepted in the cycle in which the buffer
+fills still writes one cycle later.
 
 Commit and line writes
 ----------------------
@@ -438,14 +440,14 @@ Commit and line writes
 Retired stores commit one per cycle in sequence order. Consecutive stores to one 64-byte line (equal
 address bits [47:6]) merge into one open line: each store's masked bytes land at byte
 ``8 * addr[5:3] + i`` of the line, and a younger store's byte replaces an older one. The open line
-goes out on ``lw_*`` when the next store in order cannot join it in the following cycle, because it
-is not committable yet or belongs to another line. A line therefore never waits for a later store.
-When CTRL.MERGE is 0 every store goes out as a line of its own.
+goes out on ``lw_*`` when its fifth store joins, or when the next store in order cannot join it in
+the following cycle because it is not committable yet or belongs to another line. A line therefore
+never waits for a later store. When CTRL.MERGE is 0 every store goes out as a line of its own.
 
-- Line writes come out in sequence order and each carries a run of consecutive stores. Where the
-  run is cut between stores of one line is free.
-- Once a store is committable and every older store has gone out or is merged into the open line,
-  the store is in a line write that is valid within 8 cycles, as long as ``lw_ready`` is high.
+- Line writes come out in sequence order and each carries a run of consecutive stores.
+- Let c be the first cycle in which a store is committable (the cycle after its retire) and every
+  older store has gone out or is in the open line. The store is in a line write that is valid in
+  cycle c + 8 or earlier, as long as ``lw_ready`` is high.
 - A line write accepted in cycle a frees its stores at the end of cycle a + LINE_HOLD. They stay
   visible to loads accepted up to cycle a + LINE_HOLD - 1.
 
@@ -485,12 +487,13 @@ holds the configuration logic in reset.
      - RW
      - 0x00000003
      - bit 0 COUNT (event counters count), bit 1 MERGE (line merging), bit 8 CLEAR (write 1 to
-       clear every counter; reads 0)
+       clear every counter; reads 0). Other bits read as zero and ignore writes.
    * - 0x08
      - STATUS
      - RO
      - 0x00000000
      - bits [7:0] oldest held sequence number, bits [10:8] open regions, bit 16 line write waiting
+       (``lw_valid`` high with ``lw_ready`` low)
    * - 0x10
      - LOADS
      - RO
@@ -532,10 +535,19 @@ holds the configuration logic in reset.
      - 0
      - rollbacks accepted
 
-Counters are 32 bits and wrap. An event counts when CTRL.COUNT is 1 in the cycle of the event. A
-read returns OKAY and the register's value in the cfg_clk cycle of the read; a read of any other
-address returns SLVERR and zero. A write to CTRL returns OKAY and honours ``wstrb``; a write to any
-other address is ignored and returns SLVERR.
+Counters are 32 bits and wrap. An event counts when CTRL.COUNT is 1 in the cycle of the event.
+Every accepted request counts, including a load or a store address half that a rollback removes in
+its own cycle and a rollback that names a region that is not open.
+
+A read of a register in the map returns OKAY, and a read of any other address returns SLVERR and
+zero. Let kk be the last core cycle before the cfg_clk edge that accepts AR. The read returns the
+STATUS fields of cycle kk-1, and counters that include the events up to cycle kk-2. ID and
+CTRL read as they stand in the cfg_clk cycle of the read.
+
+A write to CTRL returns OKAY and honours ``wstrb``, and a write to any other address is ignored
+and returns SLVERR. Let E be the cfg_clk edge at which both AW and W of a write to CTRL have been
+accepted. A CLEAR removes the events of core cycles up to the first one after E, and events from
+the second core cycle after E count.
 
 Resets
 ------
@@ -544,15 +556,22 @@ Both resets assert asynchronously at the pins and pass a two-stage synchronizer 
 The logic behind a reset enters it on the second rising edge of its clock after the pin falls and
 leaves it on the second rising edge after the pin rises. In every cycle in between, no port behind
 that logic transfers, whatever the other side offers: its readies and its output valids are low.
-Its ports may transfer from the cycle after it leaves reset. A request that a port takes in the
-cycle in which the pin falls, or in the next, is lost with the rest of the state.
+Its ports may transfer from the cycle after it leaves reset. A pulse must hold the pin low across
+at least one rising edge of its clock, and a shorter pulse may reset nothing.
 
-- **Core reset alone** clears slots, records, regions, pipelines and counters and sets st_free_seq
-  to 0. It holds ``ldp_ready``, ``st_addr_ready``, ``st_data_ready`` and the ``rg_*`` readies low and
-  the response, inversion and line-write valids low. A line write that was valid is dropped. The
+A request that a port takes in the cycle in which the pin falls, or in the next, is lost with the
+rest of the state. The exception is a CTRL write with CLEAR that completes in either of those
+cfg_clk cycles, which still clears the counters.
+
+- **Core reset alone** clears slots, records, regions, pipelines and counters. In the first cycle
+  in reset ``st_free_seq`` still follows the rule in Stores, and from the second it is 0. The reset
+  holds ``ldp_ready``, ``st_addr_ready``, ``st_data_ready`` and the ``rg_*`` readies low and the
+  response, inversion and line-write valids low. A line write that was valid is dropped. The
   AXI slave stays up and reads STATUS and the counters as their reset values.
-- **Configuration reset alone** returns CTRL to its reset value and holds the AXI readies low.
-  ``bvalid`` and ``rvalid`` drop. Core traffic continues under the reset configuration.
+- **Configuration reset alone** holds the AXI readies low, and ``bvalid`` and ``rvalid`` drop.
+  CTRL takes its reset value, as the core sees it, at the end of the first cfg_clk cycle in reset,
+  that is from the third cfg_clk edge after the pin falls. Until then the core works under the old
+  CTRL, and after it core traffic continues under the reset configuration.
 
 The testbench checks both rules in every cycle of every reset, from the pins alone. The runs below
 give each reset the cases that matter.
@@ -581,8 +600,8 @@ give each reset the cases that matter.
    * - a read, and in another reset a write, in the first cycle after configuration reset
      - ``test=cfg_reset``
 
-A report due in the first cycle of core reset was valid in that cycle until the report valid was
-gated by the reset like the others (Design review, fault T4).
+A report due in the first cycle of core reset is not shown, because the report valid is gated by the
+reset like the others (Design review, fault T4).
 
 Where requests meet
 -------------------

@@ -6,7 +6,7 @@ versions in sequence-number order, forwards store data to two load ports, record
 a late store address can find a load that ran too early, and commits stores in order as merged
 64-byte line writes. We close it flat, as one level ``midships_stb``, on the restricted ASAP7 cell
 list at 800 MHz. What is seen at the ports and registers is specified in the interface
-specification (doc/interface.rst). The behaviour follows the reference note "Size of store buffers
+specification. The behaviour follows the reference note "Size of store buffers
 on Intel hardware? What exactly is a store buffer?", whose section on store-address and store-data
 uops motivates the two store halves, and whose section on write coalescing motivates the merge of
 consecutive stores to one line at commit.

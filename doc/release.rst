@@ -7,7 +7,7 @@ is the one of the fourth closure run (runs/closure_fourth.rst), built by ``make 
 SIGNOFF_RECORD=1`` from an empty build folder at 226bde4. Every step of that run passed, and its
 command step gave SIGNOFF PASS with ``--record`` (runs/signoff.csv). Every timing and power figure
 that passes through the SRAM macros is an estimate, since their views are typical only. The
-integration notes (doc/integration.rst) tell how to use the views.
+integration notes tell how to use the views.
 
 Release 1.2 has the same RTL, constraints, floorplan and placement as release 1.1. Its scan chains
 are stitched again after the clock tree, and the tree stage repairs hold with a smaller margin, so
@@ -143,7 +143,7 @@ Open items
   alone and are not a chip-level SDC.
 - The hold buffers are 1,650 of 67,351 routed cells. 615 sit on scan links, 907 in front of logic
   gates on functional paths and 112 in front of register data pins. The tree stage repairs hold
-  with a 10 ps margin, set from one measured run (doc/plan.rst, Hold margins).
+  with a 10 ps margin, set from one measured run (implementation plan, Hold margins).
 - Hold at the fast corner is +3.1 ps, 1.9 ps less than in release 1.1, and setup at SS +16.0 ps.
   Route-fix took hold from -0.2 to +3.1 ps on extracted parasitics by threshold swaps. The tree
   stage's new setup repair after its hold repair was not needed in this run, and the route-fix
