@@ -41,20 +41,24 @@ def window_place(path, columns, rows, tile_width, tile_height):
             boxes.append(box)
     if not boxes:
         fail(f"{path} holds no shapes")
+    # A via stack just past the margin can keep every tile from meeting all
+    # layers; the tile that leaves least outside is then taken.
     best = None
+    best_meeting = None
     for column in range(columns):
         for row in range(rows):
             zone = db.DBox(column * tile_width, row * tile_height,
                            (column + 1) * tile_width, (row + 1) * tile_height).enlarged(MARGIN_UM)
-            if not all(box.overlaps(zone) or box.touches(zone) for box in boxes):
-                continue
             outside = sum(max(0.0, zone.left - box.left) + max(0.0, box.right - zone.right)
                           + max(0.0, zone.bottom - box.bottom) + max(0.0, box.top - zone.top) for box in boxes)
             if best is None or outside < best[0]:
                 best = (outside, (column, row))
+            if all(box.overlaps(zone) or box.touches(zone) for box in boxes):
+                if best_meeting is None or outside < best_meeting[0]:
+                    best_meeting = (outside, (column, row))
     if best is None:
         fail(f"{path} fits no tile of the die")
-    return best[1]
+    return (best_meeting or best)[1]
 
 
 def main():
