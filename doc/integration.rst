@@ -8,12 +8,13 @@ faces the cache on the east edge, the AXI4-Lite slave, clocks and resets sit on 
 scan on the south edge. What the ports do is specified in the interface specification.
 These notes give what the chip needs to place, clock, power and time the block.
 
-The block is signed off: release 1.2 comes from the database of the fourth closure run
-(runs/closure_fourth.rst), built from an empty build folder at 226bde4, on which the sign-off
-command gave SIGNOFF PASS, and whose figures are in the table below. Release 1.2 has the same
-floorplan, pins, grid and placement as release 1.1. Its scan chains were stitched again after the
-clock tree, so their order differs (Scan, below), and it carries 1,650 hold buffers in place of
-6,470. Most other figures in these notes were taken on the database of the first sign-off run
+The block is signed off: release 1.3 comes from the database of the sixth closure run
+(runs/closure_sixth.rst), built from an empty build folder at fa51e5a, on which the sign-off
+command gave SIGNOFF PASS, and whose figures are in the table below. Release 1.3 has the same
+floorplan, pins and grid plan as release 1.2. It adds the spare-cell islands (Spare cells and
+metal-only changes, below) and shared tie cells on constant macro pins, and its functional SDC
+holds the crossings between the two clocks to the pin-skew allowance (Clocking, below). Its tree
+and scan order come from its own build. Most other figures in these notes were taken on the database of the first sign-off run
 (de37fab, resumed at e358eb7, runs/signoff_first.rst and runs/views_liberty.rst), which has the
 same floorplan, pins and grid plan; they are marked as such where they differ. The macros have
 typical-only views, so every timing and power figure is an estimate.
@@ -22,26 +23,26 @@ typical-only views, so every timing and power figure is an estimate.
    :header-rows: 1
 
    * - Figure
-     - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - setup, func SS / TT / FF
-     - +10.0 / +166.3 / +249.9 ps
      - +16.0 / +173.5 / +258.4 ps
+     - +17.8 / +213.1 / +313.8 ps
    * - hold, func SS / TT / FF
-     - +31.9 / +16.4 / +5.0 ps
      - +27.8 / +14.9 / +3.1 ps
+     - +12.7 / +4.9 / +4.3 ps, with 20 ps more uncertainty between the two clocks
    * - core_clk insertion at the registers, SS / TT / FF (mean)
-     - 338.4 / 254.1 / 208.2 ps
      - 348.3 / 260.8 / 213.2 ps
+     - 333.1 / 249.2 / 203.8 ps
    * - cfg_clk insertion at the registers, SS / TT / FF (mean)
-     - 340.4 / 252.6 / 200.8 ps
      - 340.4 / 252.5 / 200.7 ps
+     - 338.2 / 251.0 / 199.5 ps
    * - power on the workload, TT
      - 60.59 mW, of which 43.22 mW in the macros
-     - 60.59 mW, of which 43.22 mW in the macros
+     - 60.60 mW, of which 43.22 mW in the macros
    * - static IR drop
      - 1.59% on VDD, 1.87% on VSS
-     - 1.59% on VDD, 1.87% on VSS
+     - 1.59% on VDD, 1.69% on VSS
    * - supply straps in the LEF
      - VDD and VSS each on 5 M8 and 10 M9 straps; the M9 straps run to the die edge
      - the same
@@ -138,10 +139,29 @@ divided by two, brought in on its own pin with its rising edges on core_clk risi
 between the two clocks (status into the AXI read data, CTRL into the datapath) are timed as
 synchronous, and the SDC defines cfg_clk as a 2,500 ps clock with the same origin, because no path
 inside the block leads from core_clk to cfg_clk. The chip must therefore deliver both clocks with
-their rising edges aligned at the block pins. Any skew between the two pins adds to the crossing
-paths. On the first database their worst hold slack, register to register, was 22.5 ps from
-cfg_clk to core_clk and 28.6 ps from core_clk to cfg_clk, both at the fast corner (setup slack
-520 ps or more), so the chip must hold the two pins within about 20 ps of each other.
+their rising edges aligned at the block pins, and it must hold the two pins within 20 ps of each
+other, either way round. The functional SDC carries that allowance as uncertainty between the two
+clocks on top of the block's own (hold 30 ps, setup 60 ps), so hold repair and sign-off hold every
+crossing to it. On the release database, with sign-off's parasitics, the crossings keep this
+slack beyond the allowance (scripts/clock_crossing.tcl, one session a corner):
+
+.. list-table:: Worst crossing slack beyond the 20 ps allowance, ps
+   :header-rows: 1
+
+   * - Corner
+     - core_clk to cfg_clk, setup / hold
+     - cfg_clk to core_clk, setup / hold
+   * - slow
+     - +501.3 / +12.7
+     - +533.0 / +85.0
+   * - fast
+     - +572.3 / +4.3
+     - +862.2 / +11.9
+
+The worst hold each way at the fast corner is ``scan_in[5]`` into ``s_axi_rdata[5]_reg/SI``, which
+the port budget times against core_clk, and ``counters[97]_reg/D`` on the cfg_clk to core_clk side. Register to register,
+core_clk to cfg_clk keeps +5.3 ps (STATUS into the AXI read data). The shift-mode SDC does not
+carry the allowance. With it added, shift mode keeps +5.3 ps of crossing hold at the fast corner.
 
 The block's two trees are balanced against each other. The tree builder gives cfg_clk a far
 shorter tree than core_clk, so flow/pnr/cts.tcl adds BUFx4 buffers one at a time at the cfg_clk
@@ -232,7 +252,8 @@ uncertainty.
      - 4,000 / 0
 
 Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a 10 fF load. Clock
-uncertainty is 40 ps for setup and 10 ps for hold. Cells and nets carry 5% derates, and the macros
+uncertainty is 40 ps for setup and 10 ps for hold, and 20 ps more on paths between core_clk and
+cfg_clk in the functional SDC (Clocking). Cells and nets carry 5% derates, and the macros
 10%, since their views are typical only. The SDC views (midships_stb.func.sdc, midships_stb.shift.sdc)
 are these constraints as the timer holds them on the routed block. Their input and output delays
 name a register clock pin inside the block as reference, so they serve flat timing with the
@@ -266,7 +287,7 @@ the flops of one clock leaf are consecutive and a link between leaves joins leav
 tree (implementation plan, Scan). The netlist holds the final order, and the flow writes it out as
 build/dft/chains_tree.txt, one line per flop.
 
-.. list-table:: Chains of release 1.2
+.. list-table:: Chains of release 1.3
    :header-rows: 1
 
    * - Chain
@@ -330,8 +351,7 @@ beside the commit macros, where rows are fed from one side.
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 1.3, which is not yet signed off, is the last release that changes the base layers. Its
-database carries 81 spare-cell islands for later fixes, each of two spare flops (DFFHQNx2), two
+Release 1.3 is the last release that changes the base layers. Its database carries 81 spare-cell islands for later fixes, each of two spare flops (DFFHQNx2), two
 inverters, a BUFx3, two NAND2, one each of NOR2, AOI21, AOI22, OAI21, OAI22 and XOR2, and two TIELO
 cells of its own. Every spare is named ``spare_iNN_*``, where NN is the island. Every point of the
 standard-cell area outside the macro halos lies within 15 um of a spare flop. doc/spares.png shows
@@ -385,8 +405,8 @@ Known limits
   every timing and power figure that passes through them is an estimate.
 - The kit's technology LEF has no antenna rules. The router reported no antenna violation, which
   proves nothing, and the LEF carries no antenna data for the pins.
-- Hold inside the block is +3.1 ps at the fast corner, against the 10 ps uncertainty that the
-  block's own constraints carry. Timing the block flat inside a chip can read hold a few
+- Hold inside the block is +4.3 ps at the fast corner, against the 10 ps uncertainty that the
+  block's own constraints carry (30 ps between the two clocks). Timing the block flat inside a chip can read hold a few
   picoseconds worse than the block alone (the chip's clock and its parasitics at the block's
   edge), so the chip's flat timing should be run at the fast corner before the block's figure is
   taken as the chip's. This was not tried here: there is no chip to time it in.

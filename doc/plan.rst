@@ -352,7 +352,8 @@ Clocking
 
 core_clk (1,250 ps) and cfg_clk (2,500 ps, rising edges on core_clk's) enter on the north edge and
 are timed together; the AXI slave, CTRL and the cfg reset synchronizer are the only cfg_clk logic
-(56 flops). The clock tree carries 353 clock gates (one per slot, two per record, one for the line
+(56 flops). The chip may deliver the two pins up to 20 ps apart, and the functional SDC adds that to
+the uncertainty between the clocks. The clock tree carries 353 clock gates (one per slot, two per record, one for the line
 buffer). The SRAM clock pins are hung on the register tree after it is built, so that the macro
 inputs do not need a separate balance.
 
@@ -389,8 +390,9 @@ of hold from 3,663 to 559, for 37.4 mm of scan wire in place of 18.3 mm (runs/cl
 Hold margins
 ------------
 
-The SDC carries 10 ps of hold uncertainty. The flow repairs hold three times, and each repair adds
-a margin of its own for the parasitics that it cannot see yet:
+The SDC carries 10 ps of hold uncertainty, and 30 ps between core_clk and cfg_clk. The flow
+repairs hold three times, and each repair adds a margin of its own for the parasitics that it
+cannot see yet:
 
 .. list-table::
    :header-rows: 1
