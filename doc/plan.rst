@@ -458,18 +458,18 @@ Design-repair margin
 
 Repair at placement works on the placement estimate, and it carries a margin of 20%
 (``repair_margin``) on the slew and load limits, so that a net repaired there still meets its limit
-on extracted parasitics. It leaves 3,464 design-repair cells, most of the 4,093 in the routed
-database. We measured the growth that the margin must cover, net by net, on the release 1.3 build,
-since release 1.2's database was no longer at hand:
+on extracted parasitics. It leaves 3,419 design-repair cells, most of the 4,034 in the routed
+database. We measured the growth that the margin must cover, net by net, on the release 1.3
+database, since release 1.2's was no longer at hand:
 
 - scripts/repair_stack.tcl lists every net with its driver, its loads, the worst slew at a load pin
   and the load capacitance, each with the limit that the timer applies there. It ran once on
   3_place.odb with the placement estimate at SS on ideal clocks, as repair sees the design, and
   once on 6_final.odb with sign-off's SS parasitics and propagated clocks.
-- scripts/repair_stack_compare.py keeps the 47,569 nets that have the same driver and loads in both,
+- scripts/repair_stack_compare.py keeps the 48,018 nets that have the same driver and loads in both,
   and divides each net's share of its limit at sign-off by its share at placement.
 
-.. list-table:: Growth from placement to sign-off, as a share of the limit (release 1.3 build)
+.. list-table:: Growth from placement to sign-off, as a share of the limit (release 1.3)
    :header-rows: 1
 
    * - Figure
@@ -479,38 +479,41 @@ since release 1.2's database was no longer at hand:
      - 99th
      - Largest
    * - load capacitance, all nets
-     - 47,569
-     - 0.993
-     - 1.094
-     - 1.347
-     - 24.6
+     - 48,018
+     - 0.992
+     - 1.093
+     - 1.367
+     - 25.0
    * - load capacitance, within 40% of the limit at placement
      - 2
-     - 1.037
-     - 1.057
-     - 1.062
-     - 1.062
+     - 0.990
+     - 1.033
+     - 1.042
+     - 1.043
    * - worst load-pin slew, all nets
-     - 47,569
+     - 48,018
      - 1.005
-     - 1.090
-     - 1.329
-     - 7.01
+     - 1.089
+     - 1.306
+     - 12.1
    * - worst load-pin slew, within 40% of the limit at placement
-     - 147
-     - 0.991
-     - 1.127
-     - 1.252
-     - 1.281
+     - 141
+     - 0.988
+     - 1.153
+     - 1.292
+     - 1.323
 
 The largest ratios belong to short nets far below their limits, which stay far below them. Near a
 limit, slew binds: a net repaired to exactly 80% of its limit ends at 80% times its growth, and the
-worst growth there (1.281, a NOR2xp67 output) needs a margin of 21.9% to stay within the limit.
-At 20%, ten nets end above 80% of their limits at sign-off and none above the limit. The worst
-slew in the release 1.3 sign-off is 304.7 ps against 320 ps. The measurement therefore gives no
-room for a smaller margin, and we keep 20% for this release. The nets that later stages rewired
-(9,847 with other loads, 1,752 new) and the 1,148 nets whose loads carry no slew limit in the timer
-(macro inputs and output ports) are not measured.
+worst growth there (1.323, an AOI21x1 output) needs a margin of 24.4% to stay within the limit.
+At 20%, twelve nets end above 80% of their limits at sign-off and none above the limit, and the
+worst slew at sign-off is 285.0 ps against 320 ps, because no net left placement above 80% of its
+limit. The first build with the spares (fifth closure run) read a worst growth of 1.281, which
+asks for 21.9%. The measurement therefore gives no room for a smaller margin, and it asks for a
+larger one. We kept 20% in this release, whose sign-off passed with it, and the base layers are
+now frozen, so a larger margin waits for a release that may change placement. The nets that later
+stages rewired (9,645 with other loads, 1,675 new) and the nets whose loads carry no slew limit in
+the timer (macro inputs and output ports) are not measured.
 
 Spare cells
 -----------
