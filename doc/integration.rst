@@ -368,11 +368,11 @@ A metal-only change to the block is made on its final database and follows these
 - A spare flop's clock pin is tied low. To use the flop, the change moves the pin to the nearest
   free-running leaf net of core_clk (``clknet_leaf_*_core_clk_regs``, driven by a ``clkbuf_leaf_*``
   buffer) and routes a stub from that net's nearest register. The leaves behind clock gates are not
-  used. On the database of the fifth closure run (runs/closure_fifth.rst) the nearest leaf lies 0.2
-  to 12.3 um from a spare flop, the leaf's other registers move by at most 2.4 ps and the new flop
-  is clocked within -1.0 to +2.3 ps of its leaf's mean, so the tree and its skew need no rework.
-  Hold is the risk: the new flop's clock arrives 9 to 34 ps after the tree's earliest register at
-  FF, so its data cone must be timed for hold at FF, and a short path can take the island's BUFx3 as
+  used. On the release database (runs/closure_sixth.rst) the nearest leaf lies 0.2 to 12.8 um from
+  a spare flop, the leaf's other registers move by at most 2.7 ps and the new flop is clocked
+  within -0.8 to +3.3 ps of its leaf's mean, so the tree and its skew need no rework. Hold is the
+  risk: the new flop's clock arrives 28 to 54 ps after the tree's earliest register at FF, so its
+  data cone must be timed for hold at FF, and a short path can take the island's BUFx3 as
   a delay.
 - The spare flops are on no scan chain, and the chains keep 1,400 or 1,401 flops. A flop taken into
   use is neither controlled nor observed by scan, so the test team loses its stuck-at faults and

@@ -614,7 +614,8 @@ driven by a ``clkbuf_leaf_*`` buffer) and routes a short branch from that net's 
 clock pin. The leaves behind a clock gate (``leaf_run_*`` and the line buffer's) carry a gated
 clock and are not used. The leaf's other sinks then see a
 little more load and wire, and the new flop is clocked by its distance from the leaf's wire; the
-figures are in runs/closure_fifth.rst. The flop's data cone, and every path that it launches, must
+figures of the release database are in runs/closure_sixth.rst (Spare flop joined to a leaf). The
+flop's data cone, and every path that it launches, must
 then be timed again at the fast corner for hold, because it was placed with no tree in view. The
 island's BUFx3 can serve as a hold delay before the flop's D pin. Sign-off is run again on the
 changed database with the same limits, and its [frozen] table holds the base layers.

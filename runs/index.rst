@@ -220,3 +220,15 @@ an estimate. Records of the runs are beside this file.
      - 66,887 (and 1,215 spares and spare ties)
      - 9,484 (sign-off figure)
      - closure_fifth.rst
+   * - sixth closure run, release 1.3: rollback clear mended, pin-skew allowance between the
+       clocks, ``make signoff`` from an empty build with --record; SIGNOFF PASS
+     - fa51e5a
+     - GDS, views, ``make signoff`` with --record
+     - +17.8 (sign-off)
+     - 0
+     - +12.7 slow, +4.3 fast
+     - 0
+     - router 0; route-fix 1 M1 marker of the written database moved; sign-off routing 0; DRC 0 judged
+     - 67,021 (and 1,215 spares and spare ties)
+     - 9,501 (sign-off figure)
+     - closure_sixth.rst
