@@ -1,17 +1,20 @@
-Midships-STB release notes, release 1.2
+Midships-STB release notes, release 1.3
 =======================================
 
 The release hands the routed ``midships_stb`` block to chip integration as a set of views, all
 written from one routed database (6_final.odb) by ``make views`` into build/views. That database
-is the one of the fourth closure run (runs/closure_fourth.rst), built by ``make signoff
-SIGNOFF_RECORD=1`` from an empty build folder at 226bde4. Every step of that run passed, and its
+is the one of the sixth closure run (runs/closure_sixth.rst), built by ``make signoff
+SIGNOFF_RECORD=1`` from an empty build folder at fa51e5a. Every step of that run passed, and its
 command step gave SIGNOFF PASS with ``--record`` (runs/signoff.csv). Every timing and power figure
 that passes through the SRAM macros is an estimate, since their views are typical only. The
 integration notes tell how to use the views.
 
-Release 1.2 has the same RTL, constraints, floorplan and placement as release 1.1. Its scan chains
-are stitched again after the clock tree, and the tree stage repairs hold with a smaller margin, so
-the routed database has 1,650 hold buffers in place of 6,470 and 67,351 cells in place of 72,160.
+Release 1.3 is the last release that changes the base layers. Against release 1.2 it adds 81
+spare-cell islands (1,053 spares and 162 spare ties) and shares the tie cells on constant macro
+pins (32 in place of 470). Its RTL clears no held store on a rollback of a region that opened more
+than SLOTS past the oldest held store, and its functional SDC holds the crossings between core_clk
+and cfg_clk to the chip's 20 ps pin-skew allowance. The outline, pins, grid plan and scan chains'
+lengths are those of release 1.2.
 
 .. list-table:: Earlier releases
    :header-rows: 1
@@ -40,6 +43,12 @@ the routed database has 1,650 hold buffers in place of 6,470 and 67,351 cells in
      - SIGNOFF PASS
      - +16.0 / +3.1 ps
      - 67,351 (1,650)
+   * - 1.3
+     - fa51e5a (build), then the record and documents
+     - sixth closure run
+     - SIGNOFF PASS
+     - +17.8 / +4.3 ps
+     - 67,021 (1,594), with 1,215 spares and spare ties beside them
 
 The checks below were first run on the database of the first sign-off run (de37fab, resumed at
 e358eb7), whose figures are quoted where the release database's were not taken again.
@@ -57,8 +66,7 @@ Views
    * - layout
      - midships_stb.gds
      - the final stage (flow/pnr/finish.tcl), copied
-     - sign-off LVS and DRC, both passed; DRC judged 192 of the die's 228 windows over 12 draws
-       (see Open items)
+     - sign-off LVS and DRC, both passed; DRC judged 212 of the die's 228 windows over 27 draws (see Open items)
    * - abstract
      - midships_stb.lef
      - flow/pnr/views.tcl, from the database
@@ -119,14 +127,15 @@ How each was checked
   one arc moved by 50 ps and on a missing model.
 - **Cell audit.** PASS on the release database: zero banned instances, SLVT 5,592 of 64,283 logic
   instances (8.7%).
-- **On the release database**, in ``make signoff`` at 226bde4, the LEF check passed (1,324 pins as
+- **On the release database**, in ``make signoff`` at fa51e5a, the LEF check passed (1,324 pins as
   in the pin order, VDD and VSS on 5 M8 and 10 M9 straps, 601 reserved tracks open, self-test 5 of
-  5) and the Liberty check passed with worst errors of +14.7 ps (slow), +9.1 ps (typical) and
-  +7.2 ps (fast) against 25 ps (self-test 2 of 2). The views sessions read setup +16.0 ps and hold
-  +27.8 ps (slow), +173.5 and +14.9 (typical), +258.4 and +3.1 (fast), the same as sign-off. The
+  5) and the Liberty check passed with worst errors of +16.5 ps (slow), +7.6 ps (typical) and
+  +5.6 ps (fast) against 25 ps (self-test 2 of 2). The views sessions read setup +17.8 ps and hold
+  +12.7 ps (slow), +213.1 and +4.9 (typical), +313.8 and +4.3 (fast), the same as sign-off. The
   shift simulation of the release netlist, with the chains as reordered after the tree, shifted
-  1,465 bits through each of the 8 chains with none wrong, and the four-state reset simulation
-  found no unknown control value from cycle 8 to 95.
+  1,465 bits through each of the 8 chains with none wrong (its self-test, with chain 3 cut, failed
+  on 733 bits of that chain), and the four-state reset simulation of the RTL and of the netlist
+  found no unknown control value from cycle 8 to 95 (its self-test, without a reset, failed).
 
 Open items
 ----------
@@ -141,32 +150,30 @@ Open items
   model end-of-line spacing around the open M7 bands.
 - The written SDC views name register pins inside the block, so they serve timing of the block
   alone and are not a chip-level SDC.
-- The hold buffers are 1,650 of 67,351 routed cells. 615 sit on scan links, 907 in front of logic
-  gates on functional paths and 112 in front of register data pins. The tree stage repairs hold
-  with a 10 ps margin, set from one measured run (implementation plan, Hold margins).
-- Hold at the fast corner is +3.1 ps, 1.9 ps less than in release 1.1, and setup at SS +16.0 ps.
-  Route-fix took hold from -0.2 to +3.1 ps on extracted parasitics by threshold swaps. The tree
-  stage's new setup repair after its hold repair was not needed in this run, and the route-fix
-  stage's setup swaps were tested only on the second closure run's database.
-- The reordered chains need 37.4 mm of scan wire, twice the stitch's 18.3 mm (centre to centre),
-  and the routed wire grew by 13.9 mm.
+- The hold buffers are 1,594 of 67,021 routed cells. 634 sit on scan links, 847 in front of logic
+  gates on functional paths, 14 on both, 96 in front of register data pins and 3 in front of
+  macros (scripts/hold_cells.tcl on the release database). The tree stage repairs hold with a
+  10 ps margin, set from one measured run (implementation plan, Hold margins).
+- Hold at the fast corner is +4.3 ps and setup at SS +17.8 ps. The worst hold at every corner is
+  the crossing from ``scan_in[5]`` into ``s_axi_rdata[5]_reg/SI``, which carries the 20 ps
+  pin-skew allowance. Route-fix needed no threshold swap in this run, so its setup and hold swaps
+  were last exercised on the fifth closure run's database.
+- The shift-mode SDC does not carry the 20 ps pin-skew allowance between the two clocks, so
+  sign-off times shift mode without it. scripts/clock_crossing.tcl, with the shift SDC and the
+  allowance added in a scratch copy, read crossing hold of +5.3 ps (fast) and +21.4 ps (slow) on
+  the release database. The next run that changes the layout should add the term to the shift SDC.
+- The reordered chains need 35.9 mm of scan wire, twice the stitch's 18.1 mm (centre to centre).
 - The floorplan and scan check (``make check-floorplan``) traces the chains on the placed
   database only. The reordered chains are held by the reorder stage's own read-back and by the
   shift simulation of the final netlist.
-- The port buffers (1,281), tie cells (470) and design-repair buffers (4,112) were not reduced.
-  runs/closure_fourth.rst gives the cause of each.
+- The port buffers (1,274) and design-repair buffers (4,034) were not reduced. The design-repair
+  margin stays at 20%, although the slew growth from placement to sign-off measured on this
+  database asks for 24.4% near the limit. No pin is over its limit at sign-off (worst 285.0 ps
+  against 320) (implementation plan, Design-repair margin).
 - The sign-off deck judges a draw of 46 of the die's 228 windows of about 10 um in each run,
-  favouring windows with more wires. Over the default draw and 11 further seeds it judged
-  192 windows, all without a marker; the others were never judged (runs/closure_fourth.rst,
-  DRC coverage).
+  favouring windows with more wires. Over the default draw and seeds 1 to 26 on the release
+  database it judged 212 windows, all without a marker (runs/closure_sixth.rst, DRC coverage). The
+  16 never judged are sparse windows over the west macros (10) and the commit macros (4) and two at
+  the south edge, all among the 36 that release 1.2 left. The draws stopped at hand-in: the last 12
+  draws still added 10 windows, and 16 of the 36 were not reached.
 - The kit has no antenna rules, so the antenna check has nothing to judge.
-
-Release 1.3
------------
-
-Release 1.3 is not yet signed off, and release 1.2 remains the release. Its first clean build at
-5e17de7 (runs/closure_fifth.rst) failed sign-off on the spare gates' open supply pins and on two M1
-spacing markers that the router's own report missed. Both are fixed in the flow, and the next clean
-build will be the release.
-On its database the sign-off deck judged 113 of the die's 228 windows over three draws, none with a
-marker, and none of the 36 windows that release 1.2 left.

@@ -316,6 +316,41 @@ shift simulation shifted 1,465 bits through each chain with none wrong, and the 
 simulation found no unknown control value from cycle 8 to 95 on the RTL and on the netlist. Each
 self-test failed on its bad input.
 
+DRC coverage
+------------
+
+Beside the own checks and the release check, ``signoff run --only drc --seed N -j 3`` ran on the
+release database, two draws at a time, each with its own --out, for seeds 1 to 26. With the
+default draw of the command step, scripts/drc_windows.py joined them::
+
+    run                      windows  new union judged  stock  drc
+    signoff_record                46   46    46      0  19071  pass
+    drc_seed_1                    46   35    81      0  19892  pass
+    drc_seed_6                    46    9   173      0  20944  pass
+    drc_seed_14                   46    3   202      0  20191  pass
+    drc_seed_19                   46    0   208      0  20604  pass
+    drc_seed_26                   46    1   212      0  18736  pass
+    judged 212 of 228 windows; map, north at the top (# judged, . not):
+      row 18 ############
+      row 15 .###########
+      row 12 .########.##
+      row 11 .########.##
+      row  9 #########.##
+      row  6 .########.##
+      row  4 .###########
+      row  2 .###########
+      row  1 .###########
+      row  0 .####..#####
+
+(Rows that are all judged, and most draws, are left out here.) Every draw passed, with no judged
+marker and 18,248 to 21,359 markers in the rules that stock blocks also break. Of the 36 windows
+that release 1.2 left, 20 are judged. The 16 left are column 0 rows 0, 1, 2, 4, 6 and 11 to 15 over
+the west macros, column 9 rows 6, 9, 11 and 12 over the commit macros, and columns 5 and 6 of row
+0 at the south edge. Neither stop rule was met: the last 12 draws (seeds 15 to 26) still added 10
+windows. The draws stopped at hand-in, after 27 draws. The draw of seed 8 held a window whose via
+stack reached 0.3 um past the assumed margin, which stopped drc_windows.py until it placed such a
+window by the least outside (449a700).
+
 Design-repair margin
 --------------------
 
