@@ -129,9 +129,8 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the lock 
 flow through the spares stage, the early sign-off on that database, the floorplan and scan check,
 the island check, the cell audit and the self-tests of the project's own checks, with the
 testbench, coverage and mutants through the sign-off command beside them, and closes with a line
-`N passed, N failed`. `.ci/run` took 20.4 minutes with an empty HOME on a clean checkout of
-8e0ac06, with 8 of 8 passed, while a route-fix trial shared the machine (12.6 minutes at 5e17de7
-beside a release build).
+`N passed, N failed`. `.ci/run` took 8.8 minutes with an empty HOME on a clean checkout of
+ec1fc46, with 8 of 8 passed (6.9 minutes at fa51e5a beside the release build).
 
 | Target | What it does |
 |---|---|
