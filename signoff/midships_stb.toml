@@ -17,6 +17,15 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# BENCHES
+# The twelve runs of the testbench are in design.json. This bench checks a store address against a
+# record in each cycle after its load, from u+0 to u+5, on both ports (interface specification,
+# Records and inversions).
+[[extra_bench]]
+top = "record_known_tb"
+files = ["tests/record_known_tb.sv"]
+plusargs = ["+test=record_known"]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
