@@ -616,6 +616,9 @@ Where requests meet
    * - load in cycle u, store address half in cycle u+1
      - the load misses the store and the store's check sees the load's record (counted as having
        read an older version)
+   * - load in cycle u, store address half in cycle u+2 or later
+     - the store's check sees the load's record with its match, so a store older than the version
+       the load read does not hit
    * - load and store data half for its match in one cycle
      - the data is present for the load
    * - both load ports on one slot in one cycle
@@ -640,3 +643,7 @@ Where requests meet
      - the younger store's byte is written
    * - AXI write and read of one register in one cycle
      - order free; the read returns the old or the new value
+
+The directed testbench (tests/record_known_tb.sv) sends the address half of a store on a load's
+word in each cycle from u to u+5 after the load, on both ports, once older and once younger than
+the version the load read, and checks the response and the reports against these rules.

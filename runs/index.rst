@@ -232,3 +232,15 @@ an estimate. Records of the runs are beside this file.
      - 67,021 (and 1,215 spares and spare ties)
      - 9,501 (sign-off figure)
      - closure_sixth.rst
+   * - directed testbench, store address in u+0 to u+5 after a load; hand-applied fault at
+       rtl/record_array.sv line 118
+     - 367cf11
+     - RTL simulation, sign-off function steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_record_known.rst

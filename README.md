@@ -20,9 +20,11 @@ the project's own checks among them, and the command step gave, with `--record`:
 
 runs/signoff.csv is that step's record. `signoff run --release` then ran in the same checkout,
 with the record compared, and gave `SIGNOFF PASS midships_stb: 29 passed` (1,179 s). The commits after fa51e5a add only the record,
-the pictures, documents and a report script (scripts/clock_crossing.tcl), none of which is an input
-of a flow stage. The views, how each was checked and the open items are in doc/release.rst, and
-doc/integration.rst tells the chip team how to use them. The macros have typical-only timing views,
+the pictures, documents, a report script (scripts/clock_crossing.tcl) and a directed testbench with
+its entry in the sign-off configuration (367cf11), none of which is an input of a flow stage. The
+directed testbench runs in the coverage and mutants steps of the sign-off command, in CI and in
+`make signoff`, but does not count at a release (`signoff help function`). The views, how each
+was checked and the open items are in doc/release.rst, and doc/integration.rst tells the chip team how to use them. The macros have typical-only timing views,
 so every timing, power and IR figure is an estimate.
 
 Release 1.3 is the last release that changes the base layers. It adds 81 spare-cell islands for
@@ -108,7 +110,7 @@ SIGNOFF_RECORD=1` at fa51e5a) unless a row names another run.
 | static IR drop | 2% per rail | 1.59% on VDD (11.1 mV at u_recovery1); 1.69% on VSS (11.8 mV at u_recovery1) | met | sign-off |
 | power | reported | 60.60 mW at TT on the workload run (43.22 mW in the macros, 5.70 mW clock, 5.74 mW registers, 5.95 mW other logic) | noted | sign-off |
 | cell audit, routed database | zero banned, SLVT <= 25% | zero banned, SLVT 9.6% of logic instances (6,261 of 65,168) | met | `make check-kit` on 6_final.odb |
-| mutants | 85% all, 70% control | 29 of 30, 20 of 20; the survivor needs a rollback of the region retired in the same cycle, which the core must not send (runs/bench_review_cases.rst) | met | sign-off, release 1.3, and CI |
+| mutants | 85% all, 70% control | 29 of 30, 20 of 20; the survivor needs a rollback of the region retired in the same cycle, which the core must not send (runs/bench_review_cases.rst). A fault outside the draw, rtl/record_array.sv line 118 inverted, passes the twelve runs of the testbench and fails the directed testbench (runs/bench_record_known.rst, 367cf11) | met | sign-off, release 1.3, and CI |
 | coverage | 90% lines and branches | 100% lines (474), 100% branches (171) | met | same |
 | protocol models (Murphi) | pass, each under 5 minutes | 8 configurations pass (longest 212 s), 20 variants fail as expected | met | `make model`, doc/models.rst (57bf76d) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks with --record in `make signoff` from an empty build at fa51e5a, 10 of 10 steps passed; then `--release` in the same checkout, 29 passed with the record compared; signoff/pending empty | met | runs/signoff.csv, runs/closure_sixth.rst |
@@ -129,8 +131,8 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the lock 
 flow through the spares stage, the early sign-off on that database, the floorplan and scan check,
 the island check, the cell audit and the self-tests of the project's own checks, with the
 testbench, coverage and mutants through the sign-off command beside them, and closes with a line
-`N passed, N failed`. `.ci/run` took 8.8 minutes with an empty HOME on a clean checkout of
-ec1fc46, with 8 of 8 passed (6.9 minutes at fa51e5a beside the release build).
+`N passed, N failed`. `.ci/run` took 6.6 minutes (394 s) with an empty HOME on a clean checkout
+of 367cf11, with 8 of 8 passed (8.8 minutes at ec1fc46).
 
 | Target | What it does |
 |---|---|
@@ -146,7 +148,7 @@ ec1fc46, with 8 of 8 passed (6.9 minutes at fa51e5a beside the release build).
 | `make check-spares`, `make check-spares-selftest` | the island check on a placed or final database (`CHECK_SPARES_DB`), and its self-test on a copy with one spare input cut from its tie |
 | `make layout-picture`, `make spares-picture` | doc/layout.png and doc/spares.png from the latest placed or routed database |
 | `make signoff` | the whole level from the sources, then the sign-off command beside the project's own checks, ten steps (`SIGNOFF_RECORD=1` records the figures in runs/signoff.csv) |
-| `make bench` | the testbench, every run, on the RTL |
+| `make bench` | the testbench, every run, then the directed testbench (tests/record_known_tb.sv), on the RTL |
 | `make model` | the two Murphi models (outside CI) |
 | `make ci` | everything CI runs |
 
